@@ -1,0 +1,71 @@
+# Lohr-DOF block build
+
+include flow/settings.mk
+
+OUT ?= build/$(DESIGN_NAME)
+RESULTS = $(OUT)
+REPORTS = $(OUT)/reports
+LOGS = $(OUT)/logs
+STAMPS = $(OUT)/stamps
+export RESULTS REPORTS LOGS
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: all synth floorplan place check image clean FORCE
+all: place check image
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+
+# A stage reruns when the hash of its inputs and settings changes, not when a file is only touched.
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage logs to LOGS and appends its wall time to REPORTS/runtime.txt.
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
+	tail -n 20 $(LOGS)/$(1).log; exit $$status
+endef
+
+LIBRARY_SETTINGS = $(VT_LIST) $(DONT_USE) $(CLOCK_PERIOD_PS)
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_ORDER) $(MACRO_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) $(SCAN_FLOP)
+PLACE_SETTINGS = $(EDGE_REGISTER_REACH) $(MAX_REGISTER_FANOUT) $(PLACE_DENSITY) $(THREADS)
+
+$(STAMPS)/synth.md5: FORCE $(RTL_FILES) flow/synth.tcl
+	$(call hash_inputs,$(LIBRARY_SETTINGS))
+
+$(STAMPS)/floorplan.md5: FORCE $(OUT)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/lib.tcl $(SDC_FUNC)
+	$(call hash_inputs,$(FLOORPLAN_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(STAMPS)/place.md5: FORCE $(OUT)/2_floorplan.odb flow/place.tcl flow/lib.tcl $(SDC_FUNC)
+	$(call hash_inputs,$(PLACE_SETTINGS))
+
+$(OUT)/1_synth.v: $(STAMPS)/synth.md5
+	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.md5
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(OUT)/3_place.odb: $(STAMPS)/place.md5
+	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
+
+# floorplan and scan targets on the placed block
+check: $(OUT)/3_place.odb
+	$(OPENROAD) flow/check_floorplan.tcl
+
+image: $(REPORTS)/3_place.png
+$(REPORTS)/3_place.png: $(OUT)/3_place.odb flow/image.tcl
+	$(call run_stage,3_image,$(OPENROAD) flow/image.tcl)
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:

@@ -1,0 +1,146 @@
+========================
+Lohr-DOF design review
+========================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it and recomputing its budgets. Every finding below
+came with a failing case, was checked against the plan's own figures, and is
+fixed in the plan. The last column says what the cover has shown so far.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - DR-1
+     - The fill computed F_2 rows 2j-1 and 2j and F_1 rows 4j-3 to 4j in the
+       row time after P_3 row j, which is 198 accesses in 160 cycles on
+       ``u_coarse3`` and 166 words for a one-word-a-cycle fill.
+     - high
+     - F_1 row r is filled during input row 2r+14 and F_2 row m during row
+       4m+12, so a row time holds at most one of each.
+     - schedule model model/schedule.py (worst row per memory), RTL slot
+       assertions in every bench case
+     - schedule model passes for 1 to 2,160 rows, assertions not yet run
+   * - DR-2
+     - With LAG 16, output row 8m read F_1 row 4m+1 and F_2 row 2m+1 in the
+       row time in which the fill wrote them.
+     - medium
+     - LAG = 17, and a tap of weight 0 is never read. The frame takes
+       10,454,400 cycles.
+     - RTL slot assertions and the throughput figure in the workload case
+     - not yet run
+   * - DR-3
+     - Counted from the read of a delay word, its fourth pixel reached
+       ``m_axis_tdata`` at cycle 21, and a coarse word serves up to 23 pixels.
+     - medium
+     - Depth is counted per pixel from the last row-buffer word it needs, and
+       each delay word is read once for each of its pixels. The plan uses 16
+       cycles.
+     - compositing-depth check, seen to fail once on a pipeline lengthened to
+       21 cycles
+     - not yet run
+   * - DR-4
+     - Inverse depth 4,000 had no entry above 15 to interpolate toward, and
+       CoC 10 gave level 3 with fraction 29, so the mux selected S_4.
+     - medium
+     - The weight is flat above entry 15, the level saturates at (3, 0), and
+       the mux feeds S_3 to both inputs at level 3.
+     - depth_extremes bench case (inverse depth 3,840 to 4,095, CoC
+       saturated), four-state reset simulation
+     - not yet run
+   * - DR-5
+     - At the top of a stripe the fill computed rows below 0, and the first
+       vertical-filter update read a word not written since reset.
+     - low
+     - The fill skips rows below 0 and uses zero taps. The first update of
+       each level writes without reading.
+     - RTL slot assertions in every bench case, gate simulation from random
+       memory contents
+     - not yet run
+   * - DR-6
+     - A one-cycle pause at row 100, column 50 of stripe 3 shifted every later
+       beat, and every later stripe and frame, by one. A core reset in
+       mid-frame did the same.
+     - high
+     - A frame starts only on a TUSER beat, and a stripe ends for the source
+       with its H-th TLAST. Only the damaged stripe stays shifted.
+     - errors case (underrun, short row, long row), resets case (core reset in
+       mid-frame), each followed by a clean stripe
+     - not yet run
+   * - DR-7
+     - A core reset while a unit's clock was gated left its valid bits random,
+       so ``m_axis_tvalid`` was X after reset. A TUSER beat could also come
+       while the edge registers were gated.
+     - high
+     - Every gate's enable is forced on while its domain is in reset. The
+       stream edge and copy registers are not gated.
+     - four-state reset simulation, idle_reset case
+     - not yet run
+   * - DR-8
+     - A core reset in mid-stripe with TREADY high completed a handshake and
+       dropped the beat. A write at the ctrl reset edge lost its BVALID.
+       Gating outputs with a reset at 50% input delay cannot meet timing.
+     - medium
+     - Reset input delay is 10% of the period. TREADY, AWREADY, WREADY and
+       ARREADY are ANDed with their reset. The master is reset with
+       ``ctrl_rst_n``.
+     - resets case (each reset alone in mid-traffic, transfers in the reset
+       cycle and the first cycle after it)
+     - not yet run
+   * - DR-9
+     - At 53% the core is 270.8 um wide, and eight macros with eight 9 um
+       channels need 271.88 um.
+     - high
+     - The macros are mirrored in pairs across four shared channels of 12 to
+       14 um, a row of 248 to 256 um with 5 um at each end.
+     - floorplan check flow/check_floorplan, seen to fail once on a core too
+       narrow
+     - not yet run
+   * - DR-10
+     - The level mux alone (310 to 410 ps) and a bare output register after
+       rounding fell under the 489 ps floor.
+     - medium
+     - The mux shares a stage with B - A, the blend takes the next, and
+       rounding feeds ``m_axis_tdata``. Register-only stages are exempt by
+       name.
+     - stage-usage check on placed timing at SS
+     - not yet run
+   * - DR-11
+     - The input stream's wire budget was given as 284 ps. After setup, the
+       30 ps port-register offset and both port buffers about 120 ps is left,
+       and about 65 ps for TREADY.
+     - low
+     - The plan states 120 ps and 65 ps, and the edge and TREADY registers are
+       placed within about 50 um of their pins.
+     - placed timing of the stream ports at SS, floorplan check of those
+       registers' distance from their pins
+     - not yet run
+
+Later review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 18 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - After a source restart the block discarded the next frame's TUSER and
+       lost that frame.
+     - high
+     - Any accepted TUSER beat starts a new frame and abandons an unfinished
+       one, also while discarding.
+     - errors case
+     - not yet run

@@ -1,0 +1,130 @@
+============================
+Lohr-DOF integration notes
+============================
+
+Lohr-DOF sits between depth fusion and tone mapping in the video ISP, as one
+flat hard macro, ``lohr_dof``. These notes list what the chip must provide
+and what it gets. The port behaviour itself is in the interface document.
+
+
+Pins
+====
+
+The input stream is on the west edge and the output stream on the east edge.
+AXI4-Lite, the clocks, the resets and scan are on the south edge, with
+``core_rst_n`` at its west end. Signal pins use M1 to M7.
+
+=================  ======  =======================================
+Interface          Clock   Budget at the pins
+=================  ======  =======================================
+``s_axis_*``       core    578 ps input delay, 578 ps on TREADY
+``m_axis_*``       core    400 ps output delay
+``s_axil_*``       ctrl    800 ps each way
+resets             own     10% of the clock period
+``scan_*``         both    2.0 ns each way, shift mode
+=================  ======  =======================================
+
+Every input is timed as driven by BUFx4_ASAP7_75t_R, and every output as
+loaded with 4 fF.
+
+
+Clocks
+======
+
+``core_clk`` runs at 1.125 GHz (888.889 ps). ``ctrl_clk`` runs at 562.5 MHz.
+It is ``core_clk`` divided by 2 in the chip's clock controller, edge-aligned,
+so every ctrl edge falls on a core edge. The two clocks are synchronous and
+every crossing inside the block is a timed single-cycle path. There are no
+synchronizers, so the two clocks must reach the pins aligned. Inside the
+block the ctrl tree is balanced to the core tree's insertion delay.
+
+In scan shift both clocks run at 5 ns (200 MHz) from the tester, through the
+clock controller.
+
+
+Resets
+======
+
+``core_rst_n`` and ``ctrl_rst_n`` are synchronous and active low, one per
+domain. Each must be driven by the chip's reset controller in step with its
+own clock, arriving at 10% of its period (88.9 ps for core, 177.8 ps for
+ctrl). Either can be asserted alone.
+
+A response that is outstanding when ``ctrl_rst_n`` is asserted is dropped.
+The AXI4-Lite master must therefore be reset with ``ctrl_rst_n``, or it will
+wait for that response forever.
+
+
+Input stream
+============
+
+The source sits across the ISP behind a stream switch with no register
+slice. It must keep to the following:
+
+* Every beat of a stripe comes without a gap, one per cycle while TREADY is
+  high. A missing beat is an underrun, and the rest of that stripe comes out
+  shifted.
+* Each stripe row is 160 beats and ends with TLAST, so a stripe of H rows
+  carries exactly H TLASTs.
+* TUSER is set on the first beat of the frame and on no other beat.
+* The configuration is written between frames. A write during a frame is
+  taken by the next one.
+* After a restart, or after ``core_rst_n``, the source starts again with a
+  TUSER beat. Beats before it are discarded.
+
+TREADY is low only during a core reset, while a stripe drains, and after a
+stripe ends early. With
+a source that is always valid, stripes start (H+18) x 160 cycles apart, and a
+3840x2160 frame takes 10,454,400 cycles.
+
+
+Output stream
+=============
+
+The output has no TREADY, and the sink must take every beat. Each output
+pixel leaves exactly 2,744 core cycles after its input beat was accepted, in
+every frame. Output rows are 128 consecutive beats, 160 cycles apart, with
+TLAST on the last beat of each row and TUSER on the first pixel of the frame.
+Tone mapping can realign its sideband by that fixed delay.
+
+
+Scan
+====
+
+The block has full scan over 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, with ``scan_en`` as the shift enable. ``scan_en`` must be
+held at 0 in functional operation. The chains are inserted after synthesis,
+so the RTL ties ``scan_out`` low and only the netlist carries them. The ctrl
+flops share a chain with core flops behind a lockup latch, so a chain can be
+shifted with both clocks running together.
+
+
+Power
+=====
+
+The block's supply pins are its M8 straps, VDD and VSS. The chip's M9 grid is
+dropped onto them. For IR analysis we assume an M9 grid of 50 um pitch, and
+each rail is fed only at the crossings of that grid with the block's M8
+straps. The block's static IR drop is held to 2.5% per rail under that
+assumption, with each SRAM taken as 2.0 mW. The chip's own drop down to
+those crossings comes on top and belongs to the chip's budget.
+
+
+Hand-off views
+==============
+
+=========================  =====================================================
+View                       Content
+=========================  =====================================================
+GDS                        routed layout of ``lohr_dof``
+LEF                        abstract with pins, M8 supply straps and obstructions
+Liberty                    timing models at SS and FF
+netlist                    Verilog netlist with scan chains
+SPEF                       extracted parasitics
+SDC                        constraints for the func and shift modes
+specification              plan and interface documents
+model                      Python reference model
+latency                    measured latency, on RTL and on the netlist
+=========================  =====================================================
+
+The Makefile builds every view from a clean checkout.

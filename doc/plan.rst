@@ -1,0 +1,663 @@
+=============
+Lohr-DOF plan
+=============
+
+Lohr-DOF blurs each video frame by depth. It takes one pixel per core cycle in
+vertical stripes, builds a four-level binomial pyramid of premultiplied color
+and coverage, fills the uncovered parts of each level from the next coarser
+one, and writes every output pixel as a depth-selected blend of two levels,
+divided by its coverage and rounded to 10 bits. The datapath never stalls.
+Every slot carries a valid bit, so the latency from an input pixel to its
+output pixel is one constant, 2,744 core cycles.
+
+The block is a flat hard macro, ``lohr_dof``, on ASAP7 at 1.125 GHz, with
+about 50,000 cells (estimate) and eight single-port SRAMs. What the ports and
+registers show is specified in the interface document. This document is the
+design behind it, with its floorplan and clocking.
+
+
+Stripes and frame timing
+========================
+
+Stripe format
+-------------
+
+A frame is sent stripe by stripe from left to right, and each stripe from top
+to bottom. A stripe is 128 pixels of the frame wide and each of its rows is
+160 beats, one per slot:
+
+===========  ======  ================================================
+Columns      Pixels  Content
+===========  ======  ================================================
+0 to 15      16      left apron, frame columns 128s-16 to 128s-1
+16 to 143    128     core, frame columns 128s to 128s+127
+144 to 159   16      right apron, frame columns 128s+128 to 128s+143
+===========  ======  ================================================
+
+Here s is the stripe index. The apron is 2^LEVELS = 16 pixels, because the
+[1 2 1] filters and the final bilinear tap reach about 2^LEVELS - 1 pixels at
+the coarsest level. Apron pixels outside the frame (the left apron of stripe 0
+and the right apron of the last stripe) keep their color and depth, but the
+block forces their coverage to 0. Rows above row 0 and below row H-1 are
+zero-coverage rows, so push-pull fills the frame borders.
+
+Only core pixels leave the block, 128 per row. A 3840-wide frame is 30
+stripes.
+
+Row order and LAG
+-----------------
+
+Pyramid rows become complete in a fixed order. P_1 row i is complete with
+input row 2i+1, P_2 row m with input row 4m+3 and P_3 row n with input row
+8n+7. The fill up-samples with the rows y >> 1 and (y + 1) >> 1 of the next
+coarser level, so F_1 row r needs F_2 rows up to ceil(r/2), and F_2 row m
+needs F_3 = P_3 rows up to ceil(m/2). F_1 row r therefore waits for P_3 row
+ceil(r/4), which is complete with input row 8 ceil(r/4) + 7. That is input
+row 2r+13 in the worst case (r = 4j-3).
+
+We spread the fill evenly instead of running it in a burst after each P_3 row.
+F_1 row r is computed during input row 2r+14, and F_2 row m during input row
+4m+12, ahead of F_1 row 2m-1 in the same row time. The fill never handles more
+than one F_1 row and one F_2 row in a row time.
+
+Output row y reads F_1 rows y >> 1 and, for odd y, (y >> 1) + 1. The first
+output row that needs F_1 row r is y = 2r-1. Output row y is composited
+during input row y + LAG, so with LAG = 17 that read falls in input row
+2r+16, one full row after the fill finished row r. The coarser levels have
+more room: F_2 row m is first read during row 4m+14 and F_3 row n during row
+8n+10.
+
+LAG = 17 rows.
+
+After row H-1 the stripe drains for 18 rows (rows H to H+17) of 160 slots at
+the normal cadence, all with zero coverage. The last output row, H-1, is
+composited during row H+16, and its last pixel leaves in row H+17.
+
+Latency
+-------
+
+Slot (c, r) of a stripe is the edge ``slot_edge(c, r) = start + 160 r + c``,
+where ``start`` is the edge that accepted the stripe's first beat. If the beat
+of core pixel (x, y), at stripe column c = x+16, is accepted at edge n, the
+output pixel is transferred at edge n + 2744.
+
+2744 = 17 x 160 + 24
+
+The 24 cycles are the 11 slots by which the pixel's window registers follow
+its own column in row y+17, and the 13 register stages of compositing. One
+pixel goes through these registers:
+
+===========  ===============================================================
+Edge         Register
+===========  ===============================================================
+n            stream edge registers, slot (c, y)
+n+1          copy registers ahead of the fan-out
+n+6          P_0 at the pyramid input
+n+2728       delay SRAM address register (wrapper input), slot (c+8, y+17)
+n+2729       macro samples the request
+n+2730       SRAM capture register
+n+2731       window registers, slot (c+11, y+17)
+n+2732       first of the 12 stages in ``dof_composite``
+n+2744       ``m_axis_tdata``
+===========  ===============================================================
+
+Weighting and level selection have four register stages each. The output of
+stripe pixel (x, y) is at edge ``start + 160 y + x + 2760``, so each output
+row is 128 consecutive beats followed by 32 idle cycles.
+
+Frame time
+----------
+
+The first beat of the next stripe can be accepted at the first edge after the
+last drain slot, so with the source always valid the first beats of two
+stripes are (H + 18) x 160 cycles apart. Rows are 160 cycles apart, and a
+stripe costs 18 x 160 = 2,880 cycles on top of its rows.
+
+For a 3840x2160 frame:
+
+30 x (2160 x 160 + 2880) = 30 x 348,480 = 10,454,400 cycles
+
+This is 145,600 cycles (1.4%) inside the limit of 10.6 million.
+
+Pyramid depth
+-------------
+
+This memory plan supports LEVELS = 4 only. The apron (16), the 160-slot row,
+the column ranges of every level and the row rings in the memories are all
+fixed by it.
+
+LEVELS = 5 would need a 32-pixel apron and a 192-slot row. LAG grows to 33,
+because F_1 row r would wait for P_4 row ceil(r/8). The delay ring would need
+more than the 32 rows that four 256-word banks hold, and the frame time would
+be 30 x (2160 + 34) x 192 = 12.6 million cycles, over the limit.
+
+LEVELS = 3 would fit in time and memory, with an 8-pixel apron, a 144-slot row
+and LAG = 9, but every word layout and slot table below would change. We do
+not carry that second schedule, so 3 is not supported either.
+
+
+Arithmetic
+==========
+
+The model fixes every result bit. Shifts are arithmetic, so a right shift of
+a negative value rounds toward minus infinity. Each unit's widths are given
+below.
+
+Input weighting
+---------------
+
+The input beat holds R[9:0], G[19:10], B[29:20], coverage C[39:30] and inverse
+depth D[51:40]. Bits 63:52 are ignored. A slot without an accepted beat, a
+drain row and an abandoned slot have all fields 0. The weight curve W[0..15]
+is 8 bits an entry.
+
+=================================================================  ========  ==========
+Step                                                               Range     Width
+=================================================================  ========  ==========
+i = D[11:8], t = D[7:0]                                            0..15     4, 8
+w = W[15] if i = 15, else W[i] + (((W[i+1] - W[i]) x t) >> 8)      0..255    8
+w1 = w + (w >> 7)                                                  0..256    9
+c1 = C + (C >> 9)                                                  0..1024   11
+alpha = (c1 x w1) >> 8                                             0..1024   11
+pr = (R x alpha) >> 8, likewise pg and pb                          0..4092   12
+=================================================================  ========  ==========
+
+A P_0 pixel is {pr, pg, pb, alpha}, 47 bits. In every 47-bit field, r is in
+[11:0], g in [23:12], b in [35:24] and alpha in [46:36]. Entry i of the curve
+sits at inverse depth 256 i, the curve is linear between entries and flat
+above entry 15.
+
+Level selection
+---------------
+
+Focus is 12 bits and gain is unsigned Q4.8 (0x100 is 1.0).
+
+=================================================  ========  =====
+Step                                               Range     Width
+=================================================  ========  =====
+diff = abs(D - focus)                              0..4095   12
+coc = (diff x gain) >> 8                           0..65504  16
+v = coc + 1                                        1..65505  17
+e = floor(log2 v)                                  0..15     4
+frac = ((v << 6) >> e) & 63                        0..63     6
+=================================================  ========  =====
+
+If e >= LEVELS-1 = 3, the result saturates at level 3 and fraction 0.
+Otherwise the level is e. So CoC = 2 (v = 3) gives level 1 with fraction 32,
+and every CoC of 7 or more gives (3, 0). The level and fraction (9 bits) travel
+with the pixel through the delay memory.
+
+Pyramid
+-------
+
+Each of the four channels is filtered on its own. Level 0 is P_0 on the stripe
+grid, columns 0 to 159 and rows 0 to H+17, with columns -1 and 160 and rows
+below 0 or from H on taken as 0. Level k+1 comes from level k (widths 160, 80,
+40 and 20):
+
+| h[j][y] = L[2j-1][y] + 2 L[2j][y] + L[2j+1][y]
+| L'[j][i] = (h[j][2i-1] + 2 h[j][2i] + h[j][2i+1]) >> 4
+
+Out-of-range columns and row -1 are 0. The result is truncated, so P_k keeps
+the widths 12, 12, 12 and 11. A level-k pixel u sits at stripe column
+u x 2^k. The vertical filter keeps the partial sum h[2i-1] + 2 h[2i] per
+column in the filter-row memory, at most 3 x 16,380 = 49,140, so 16 bits a
+channel.
+
+Fill
+----
+
+F_3 = P_3. Then for k = 2 and then k = 1, with F = F_(k+1):
+
+| up[x][y] = (F[x>>1][y>>1] + F[(x+1)>>1][y>>1] + F[x>>1][(y+1)>>1] + F[(x+1)>>1][(y+1)>>1]) >> 2
+| F_k[x][y] = P_k[x][y] + (((1024 - alpha_k[x][y]) x up[x][y]) >> 10)
+
+This applies to all four channels, alpha included, where alpha_k is the alpha
+of P_k. Only the columns that core pixels reach are filled, two a word:
+
+=====  ==========  ==========  =====
+Level  Columns     Words       Count
+=====  ==========  ==========  =====
+1      8 to 73     4 to 36     33
+2      4 to 37     2 to 18     17
+3      2 to 19     1 to 9      9
+=====  ==========  ==========  =====
+
+For level 3 this is the part of P_3 that is kept. At the top of a stripe the
+fill skips rows below 0 and uses zero words for their taps.
+
+Compositing
+-----------
+
+For the core pixel at stripe column c (16 to 143) and row y, and for k = 1 to
+3, with K = 2^k:
+
+| u = c >> k, p = c & (K-1), v = y >> k, q = y & (K-1)
+| a0 = F_k[u][v] (K-p) + F_k[u+1][v] p
+| a1 = F_k[u][v+1] (K-p) + F_k[u+1][v+1] p
+| S_k = (a0 (K-q) + a1 q) >> 2k
+
+A tap whose weight is 0 is never read, and the RTL feeds 0 in its place. Level
+0 is filled from the pixel's own P_0:
+
+| S_0 = P_0 + (((1024 - alpha_0) x S_1) >> 10)
+
+With A = S_level and B = S_min(level+1, 3), each channel is blended as
+S = A + ((frac x (B - A)) >> 6). At level 3 both inputs are S_3.
+
+Division
+--------
+
+If S.alpha is 0, the output color is 0 (black). Otherwise, with alpha in 1 to
+1024:
+
+===========================================  ===========  =====
+Step                                         Range        Width
+===========================================  ===========  =====
+e = floor(log2 alpha)                        0..10        4
+m = alpha << (10-e), Q1.10                   1024..2047   11
+idx = (m >> 5) & 31                          0..31        5
+r0 = SEED[idx]                               516..1008    10
+t = (m x r0) >> 10                           Q1.10        11
+two = 2048 - t                               Q1.10        11
+r1 = (r0 x two) >> 6, Q1.14                  up to 16380  14
+prod = S.ch x r1                             < 2^26       26
+out = (prod + 2^(e+5)) >> (e+6)              0..1023      10
+===========================================  ===========  =====
+
+The last step rounds half up, and out is clamped to 1023. Color was
+premultiplied by alpha/256 and alpha = m x 2^(e-10), so the scale back is
+2^-(e+6) with r1 in Q1.14. One Newton-Raphson step from the seed brings the
+result within 1 LSB of round(256 S.ch / alpha).
+
+The seed is the reciprocal of the middle of each of 32 mantissa intervals,
+rounded half up:
+
+SEED[i] = ((2^21 // (1040 + 32 i)) + 1) >> 1
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+i      +0    +1    +2    +3    +4    +5    +6    +7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+0      1008  978   950   923   898   874   851   830
+8      809   790   771   753   736   720   705   690
+16     676   662   649   636   624   612   601   590
+24     580   570   560   551   542   533   524   516
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The output beat is {2'b00, B, G, R}.
+
+
+Memories
+========
+
+All eight memories are single-port fakeram macros behind the wrappers
+``dof_sram_256x256`` (fakeram7_256x256) and ``dof_sram_256x128``
+(fakeram_256x128). Every macro input is driven straight from a register in the
+wrapper, and the read data is captured in a register next to the macro. A
+request registered at edge e is sampled by the macro at e+1 and its data is in
+the capture register after e+2. The 218 ps access, with the 10% derate of a
+typical-only view, never shares a cycle with logic.
+
+The kit model drives X on the read data in a cycle without a read, and the
+memories start random in gate simulation. No logic uses read data outside its
+capture cycle or reads a slot that the current stripe has not written. The
+first vertical-filter update of each level in a stripe writes without reading.
+
+==================  ================  ======================================  ==========
+Instance            Macro             Content                                 Words used
+==================  ================  ======================================  ==========
+u_delay_bank0..3    fakeram7_256x256  core pixels, 32 words a row, 32 rows    1,024
+u_filter_rows       fakeram_256x128   partial sums of levels 1, 2 and 3       70
+u_coarse1           fakeram_256x128   P_1 rows waiting for fill, 7 x 33       231
+u_coarse2           fakeram_256x128   P_2, F_2 and F_3 rings, 3 rows each     129
+u_coarse3           fakeram_256x128   F_1 rows for compositing, 4 x 33        132
+==================  ================  ======================================  ==========
+
+``u_coarse1`` is the tightest. P_1 row r is read by the fill during input row
+2r+14, and P_1 row r+7 is written during row 2r+15 into the same place, so
+seven rows are enough. The filter-row memory holds 40 words for level 1, 20
+for level 2 and 10 for level 3.
+
+Word layouts
+------------
+
+A delay word holds four core pixels in 64-bit fields, core column 4w+k in
+field k (bits 64k+63 to 64k). A coarse word holds two pixels, and a
+filter-row word two columns of partial sums. Bits are counted from the start
+of the field or word:
+
+==========  =======  ==============================================
+Word        Bits     Content
+==========  =======  ==============================================
+delay       46:0     P_0 of the pixel
+delay       49:47    level
+delay       55:50    fraction
+delay       63:56    unused, written 0
+coarse      46:0     pixel of the even column 2w
+coarse      93:47    pixel of the odd column 2w+1
+coarse      127:94   unused, written 0
+filter row  63:0     even column, r, g, b and alpha in 16 bits each
+filter row  127:64   odd column, same order
+==========  =======  ==============================================
+
+The delay rows describe one 64-bit field. The channels of a partial sum are
+at 15:0, 31:16, 47:32 and 63:48 of its half.
+
+Slot tables
+-----------
+
+Each memory runs a fixed pattern of read and write slots, checked in the
+schedule model (model/schedule.py) before the RTL takes it, so port conflicts
+are excluded by construction. The RTL asserts that no slot is read before this
+stripe has written it, and that none is overwritten before its last read.
+
+Times are slots t of input row T, counted when the request registers toward
+the wrapper hold the access. Read data is taken from the wrapper three cycles
+later. Rows are 160 cycles, so a pattern that repeats every 16 cycles keeps
+its phase across rows, and work that runs past t = 159 goes on in the next row
+in the same phase slots. Work that falls after the last drain row is dropped,
+and none of it feeds an output row.
+
+``u_filter_rows`` repeats every 16 slots. Level 1 runs in every row, level 2
+in odd rows and level 3 in rows 3 mod 4:
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Phase  0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+Use    \-   W2   R1   W1   R2   \-   R1   W1   R3   W2   R1   W1   R2   W3   R1   W1
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+=====  =====================  ===========  ============  =========
+Level  Words                  Read at      Write at      Address
+=====  =====================  ===========  ============  =========
+1      w = 0..39 of row r     160r+4w+6    160r+4w+11    w
+2      w = 0..19, P_1 row i   8w+12        8w+17         40+w
+3      w = 0..9, P_2 row m    16w+24       16w+29        60+w
+=====  =====================  ===========  ============  =========
+
+Level 2 counts from the start of input row 2i+1 and level 3 from the start of
+input row 4m+3. The first update of each level in a stripe writes without
+reading.
+
+``u_coarse1`` is a ring of 7 P_1 rows of 33 words, word w of row i at address
+(i mod 7) x 33 + w - 4. P_1 row i, word w (4 to 36), is written in input row
+2i+1 at t = 4w+13. For F_1 row r the fill reads P_1 row r in input row 2r+14,
+word 2j-1 at t = 8j+27 (j = 3 to 18) and word 2j at t = 8j+28 (j = 2 to 18).
+
+``u_coarse2`` holds a P_2 ring (addresses 0 to 50), an F_2 ring (51 to 101)
+and an F_3 ring (102 to 128), each of 3 rows. It repeats every 16 slots:
+
+=====  ===  ====  ====  ====  =======  ===  ===  ===
+Phase  0    1     2     3     4        5    6    7
+Use    L2v  L2v1  F3Ra  F3Rb  P2R/P3W  F2R  P2W  F2W
+=====  ===  ====  ====  ====  =======  ===  ===  ===
+
+=====  ===  ====  ====  ====  =======  ===  ===  ===
+Phase  8    9     10    11    12       13   14   15
+Use    L2v  L2v1  L3v   L3v1  P2R/P3W  F2R  P2W  F2W
+=====  ===  ====  ====  ====  =======  ===  ===  ===
+
+==============================================  ====================================================
+Access                                          Slot
+==============================================  ====================================================
+compositor F_2 word w (2..18), row y>>2         8w, in input row y+17
+compositor F_2 word w, row (y>>2)+1             8w+1, only if y & 3 is not 0
+compositor F_3 word w (1..9), row y>>3          16w-6
+compositor F_3 word w, row (y>>3)+1             16w-5, only if y & 7 is not 0
+P_2 row m, word w (2..18), written              8w+22 in input row 4m+3
+P_3 row n, word w (1..9), written               16w+36 in input row 8n+7
+fill of F_2 row m                               input row 4m+12
+F_3 word i (1..9), rows m>>1 and (m+1)>>1       16i+2 and 16i+3 (the second only for odd m)
+P_2 row m, word j (2..18), read                 8j+20
+F_2 row m, word j, written                      8j+31
+F_2 word j (2..18) for F_1 row r                8j+21, row r>>1 (r even) or (r-1)>>1 (r odd)
+==============================================  ====================================================
+
+Fill work for one word pair starts at t = 8j+16. For an odd r, F_2 row
+(r+1)>>1 comes straight from the F_2 result register in the same row time.
+
+``u_coarse3`` is a ring of 4 F_1 rows of 33 words, word w of row r at address
+(r mod 4) x 33 + w - 4. It repeats every 4 slots (F1W, F1W, L1v, L1v1). F_1
+row r is written in input row 2r+14, word 2j-1 at t = 8j+36 (j = 3 to 18) and
+word 2j at t = 8j+37 (j = 2 to 18). The compositor reads F_1 word w (4 to 36)
+at 4w+2 (row y>>1) and at 4w+3 (row (y>>1)+1, only for odd y).
+
+The delay banks follow their own pattern. Each row time writes 32 words and
+reads 128, one read for every pixel that a word holds, so every pixel's
+compositing starts at its own read. Pixel (x, y) has its read address
+registered at slot (c+8, y+17), and the bank of each word is chosen so that
+reads and writes never meet.
+
+The schedule model checks stripes of 1 to 2,160 rows. It finds no port
+conflict, and every read finds the row it expects. The worst row time, counted
+over 160 consecutive cycles, uses the ports as follows:
+
+==================  ==============  ==========
+Memory              Worst row time  Words used
+==================  ==============  ==========
+u_delay_bank0..3    160 of 640      1,024
+u_filter_rows       135 of 160      70
+u_coarse1           37 of 160       231
+u_coarse2           120 of 160      129
+u_coarse3           93 of 160       132
+==================  ==============  ==========
+
+Our first estimates added up every kind of work that a row can carry (140,
+66, about 120 and 99 accesses). The timed figures are lower, because P_1
+writes and F_1 fill work fall in different row times, and work that runs past
+t = 159 spreads over two row times.
+
+
+Compositing stages
+==================
+
+Compositing is counted for each pixel, from the register that presents the
+address of the last row-buffer word that it needs (its own delay word, or the
+newest coarse column of its windows) to ``m_axis_tdata``. The limit is 20
+cycles and we use 16. Older coarse columns are held in the window registers
+and are not counted.
+
+For pixel (x, y) the last word is its own delay word, whose address register
+is loaded at n+2728, and cycle k ends at edge n+2728+k. The newest coarse
+words of its windows are read a few slots earlier (see the slot tables).
+
+======  ====================================================  =========
+Cycle   Step                                                  Edge
+======  ====================================================  =========
+1-2     SRAM access, capture register at the macro            n+2730
+3       window registers for levels 1 to 3, pixel from word   n+2731
+4-5     bilinear S_1, S_2, S_3 with fixed phase weights       n+2733
+6-7     S_0 = P_0 + (1 - alpha_0) x S_1                       n+2735
+8       level mux from cloned registers, and B - A            n+2736
+9       blend A + frac x (B - A) / 64                         n+2737
+10      leading-one normalization of alpha, seed lookup       n+2738
+11      m x r0, as two partial products                       n+2739
+12      two = 2048 - t                                        n+2740
+13      r1 = r0 x two, Q1.14                                  n+2741
+14-15   color x r1                                            n+2743
+16      denormalize, round half up, clamp, ``m_axis_tdata``   n+2744
+======  ====================================================  =========
+
+Cycles 4 to 15 are the 12 stages of ``dof_composite``. Its last stage feeds
+the rounding logic straight into the output register in ``dof_stream_out``.
+
+Every arithmetic stage must use at least 55% of the period at SS (489 ps), so
+stages are merged rather than padded. The level mux alone is about 310 to
+410 ps, so it shares its stage with the subtraction. Stages with no logic are
+exempt by name, because they exist only to move data: the SRAM wrapper input
+and capture registers, the window registers, and the stream edge and copy
+registers. The level and fraction registers are cloned by the flow from placed
+timing until no datapath register drives more than 24 sinks.
+
+
+Ports and budgets
+=================
+
+===============  =================================  ======  ======  ======================
+Interface        Signals                            Edge    Clock   Budget
+===============  =================================  ======  ======  ======================
+input stream     ``s_axis_*``                       west    core    578 ps in, 578 ps out
+output stream    ``m_axis_*``                       east    core    400 ps out
+register bus     ``s_axil_*``                       south   ctrl    800 ps each way
+clocks, resets   clocks and resets                  south   \-      10% of the period
+scan             ``scan_en``, ``scan_in``,          south   both    2.0 ns, shift mode
+                 ``scan_out``
+===============  =================================  ======  ======  ======================
+
+``core_rst_n`` sits at the west end of the south edge, next to the input
+stream. Every port is driven by BUFx4_ASAP7_75t_R and every output loads 4 fF.
+
+The input stream leaves little for the wire. Counted at SS from the mean clock
+arrival at the port registers:
+
+=======================================  ===========  ===========
+Item                                     Input        TREADY
+=======================================  ===========  ===========
+period                                   888.9        888.9
+external delay                           -578.0       -578.0
+setup uncertainty                        -27.0        -27.0
+port-register offset allowed             -30.0        -30.0
+driving cell at the port                 about -45    \-
+input buffer                             about -45    \-
+flop setup (scan flop)                   about -40    \-
+clock to QN and AND with ``core_rst_n``  \-           about -140
+output buffer into 4 fF                  \-           about -45
+left for the wire, with 5% derate        about 120    about 65
+=======================================  ===========  ===========
+
+The figures are in ps. The edge registers therefore have no logic ahead of
+them, and they and the TREADY register are placed by script within about
+50 um of their pins. TREADY's next value depends on the incoming TLAST, so its
+register sits with the edge registers. The edge registers are copied once
+more before they fan out to weighting, level selection and the delay path.
+
+
+Clocks, resets and modes
+========================
+
+============  ===========  ============================================  ==============================
+Clock         Period       Source                                        Domain
+============  ===========  ============================================  ==============================
+``core_clk``  888.889 ps   chip clock controller                         datapath, memories, streams
+``ctrl_clk``  1777.778 ps  same controller, divided by 2, edge-aligned   AXI4-Lite, configuration
+============  ===========  ============================================  ==============================
+
+The two clocks are synchronous, so every crossing is a timed single-cycle path
+of 888.9 ps at worst, and there are no synchronizers. The ctrl tree is
+balanced to the core tree's insertion delay. The core domain takes a shadow
+copy of the configuration on the first beat of each frame. Status goes back as
+levels and sticky bits, because a one-cycle core pulse can fall between two
+ctrl edges.
+
+Resets are synchronous and active low, ``core_rst_n`` and ``ctrl_rst_n``, each
+in step with its clock at 10% of its period. Only control state has a reset,
+and datapath registers are qualified by valid bits. ``s_axis_tready`` is its
+register ANDed with ``core_rst_n``, and AWREADY, WREADY and ARREADY are ANDed
+with ``ctrl_rst_n``, so no handshake completes at an edge where a reset is
+sampled low.
+
+Sign-off has two modes:
+
+=========  ==========================================================================
+Mode       Setup
+=========  ==========================================================================
+func       ``scan_en`` held at 0 by case analysis, clocks as above
+shift      both clocks at 5 ns from the tester, ``scan_en`` free with its own delay
+=========  ==========================================================================
+
+In shift mode both shift and slow capture are timed. Scan is full scan over 16
+chains of SDFH flops, which have only QN. The ctrl flops share a chain with
+core flops behind a lockup latch (DLLx1).
+
+Clock gating
+------------
+
+Clock gates are ``dof_clock_gate`` wrappers around ICGx1_ASAP7_75t_R with
+``scan_en`` on SE. They gate each unit to its slots and the whole datapath
+between stripes and frames. A gate's enable is forced on while its domain is
+in reset, because a synchronous reset needs a clock edge to reach the gated
+flops. The stream edge and copy registers are never gated, because a TUSER
+beat can come in any cycle between frames.
+
+
+Floorplan
+=========
+
+Utilization is counted as OpenROAD's floorplan counts it: standard cells (as
+the floorplan holds them, scan flops included, before repair buffers, taps
+and the clock tree) plus macros, over the core. The macros take 16,790 um2
+(four of 33.25 x 84 um and four of 16.72 x 84 um). With about 7,500 um2 of
+cells at 53%, the core is
+
+(7,500 + 16,790) / 0.53 = 45,830 um2, or 270.8 x 169.2 um at 1.6:1.
+
+Counting cells over the core less the macros would give about 222 x 139 um,
+which cannot hold an 84 um macro row with its pin channels.
+
+The eight macros stand in one row flush with the north core edge, in data-flow
+order from west to east. Their pins are on the west edge on M4. Eight channels
+of 9 um would make the row 271.9 um, wider than the core, so the macros are
+mirrored in pairs. The first of each pair is MY, with its pins on the east
+edge, and it faces the second (R0) across one shared channel:
+
+====  =================  =================  ============
+Pair  MY                 R0                 Width (um)
+====  =================  =================  ============
+1     u_filter_rows      u_coarse1          33.44
+2     u_coarse2          u_coarse3          33.44
+3     u_delay_bank0      u_delay_bank1      66.50
+4     u_delay_bank2      u_delay_bank3      66.50
+====  =================  =================  ============
+
+The macros add up to 199.88 um, and four channels of 12 to 14 um make the row
+248 to 256 um. The outline must leave the row and 5 um at each end, so the
+core is at least 258 to 266 um wide. At 53% and 1.6:1 that needs at least
+about 5,300 um2 of cells with 12 um channels and about 6,650 um2 with 14 um
+channels. Each channel holds the pair's capture and driver registers and about
+five hold buffers an input, under a soft placement blockage that keeps other
+logic out.
+
+The logic band below the row is about 85 um tall. Input and weighting sit at
+its west end, the pyramid units in the middle under the coarse memories, and
+the compositor at the east end under the delay banks, beside the output pins.
+The outline follows the first synthesized area and is fixed at RTL freeze.
+The floorplan check holds the row width, orientation and channels against the
+outline.
+
+The die figures below are filled in from the first synthesis and are not yet
+known:
+
+===============================  ====================================
+Figure                           Value
+===============================  ====================================
+standard-cell area               from the first synthesis
+core width x height              from the first synthesis
+die width x height               from the first synthesis
+utilization at floorplan         from the first synthesis (target 53%)
+macro row width and channels     from the first synthesis
+===============================  ====================================
+
+
+Power grid and IR drop
+======================
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the
+whole core, a macro grid of M5 straps over the SRAMs' M4 supply pins, and M7
+and M8 top straps. The M8 straps are the block's supply pins, and the chip's
+M9 grid drops onto them.
+
+Static IR drop is at most 2.5% on each rail. The block is flat, so that is its
+whole budget. The analysis feeds each rail only at the crossings of the
+chip's M9 grid, at the pitch stated in the integration notes, with the block's
+M8 straps. Each SRAM is taken as 2.0 mW (estimate), 16 mW for the eight, and
+the logic's power comes from the activity of the sustained workload run.
+
+
+Open items
+==========
+
+* The die figures and the final outline wait for the first synthesis.
+* The delay banks' slot table (bank and slot of every write and read) is
+  not in the schedule model yet.
+* The bound that F_k and S_0 stay within 12, 12, 12 and 11 bits rests on the
+  model's width checks. A pixel with alpha_k = 0 and small truncation residues
+  comes within a few LSB of the limit.

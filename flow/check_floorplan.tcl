@@ -1,0 +1,187 @@
+# Floorplan and scan targets on the placed block
+
+source flow/lib.tcl
+read_db $::env(RESULTS)/3_place.odb
+set block [ord::get_db_block]
+set misses {}
+
+proc miss {text} {
+    global misses
+    lappend misses $text
+    puts "MISS $text"
+}
+
+# utilization
+# Counted as at the floorplan: standard cells and macros over the core, without taps and resizer buffers.
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set counted 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    if {[$inst getSourceType] eq "TIMING"} {
+        continue
+    }
+    set counted [expr {$counted + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $counted / $core_area}]
+puts [format "utilization %.1f%% of %.0f um2" $utilization $core_area]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 3.0} {
+    miss [format "utilization %.1f%%, planned %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - $::env(CORE_ASPECT)) > 0.02} {
+    miss [format "core aspect %.3f, planned %s" $aspect $::env(CORE_ASPECT)]
+}
+
+# macro row
+set placed {}
+foreach inst [macros] {
+    lappend placed [list [[$inst getBBox] xMin] $inst]
+}
+set order {}
+foreach entry [lsort -integer -index 0 $placed] {
+    lappend order [lindex $entry 1]
+}
+set names {}
+foreach inst $order {
+    lappend names [regsub {[./]u_macro$} [$inst getName] ""]
+}
+if {$names ne $::env(MACRO_ORDER)} {
+    miss "macro order west to east is {$names}, planned {$::env(MACRO_ORDER)}"
+}
+foreach inst $order orientation {MY R0 MY R0 MY R0 MY R0} {
+    if {[$inst getOrient] ne $orientation} {
+        miss "[$inst getName] is [$inst getOrient], planned $orientation"
+    }
+    if {[[$inst getBBox] yMax] != [$core yMax]} {
+        miss "[$inst getName] is not flush with the north core edge"
+    }
+}
+set west_end [microns [expr {[[[lindex $order 0] getBBox] xMin] - [$core xMin]}]]
+set east_end [microns [expr {[$core xMax] - [[[lindex $order end] getBBox] xMax]}]]
+puts [format "macro row ends %.2f and %.2f um from the core edges" $west_end $east_end]
+if {min($west_end, $east_end) < $::env(MACRO_END_MIN)} {
+    miss [format "core too narrow for the macro row: %.2f and %.2f um at the ends, at least %s needed" $west_end $east_end $::env(MACRO_END_MIN)]
+}
+
+# channels and their soft blockages
+foreach {first second} $order {
+    set left [[$first getBBox] xMax]
+    set right [[$second getBBox] xMin]
+    set width [microns [expr {$right - $left}]]
+    if {$width < 12.0 || $width > 14.0} {
+        miss [format "channel between [$first getName] and [$second getName] is %.2f um, planned 12 to 14" $width]
+    }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && [$box xMin] <= $left && [$box xMax] >= $right && [$box yMax] >= [[$first getBBox] yMax]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        miss "no soft blockage over the channel after [$first getName]"
+    }
+}
+foreach {first second} [lrange $order 1 end-1] {
+    if {[[$second getBBox] xMin] < [[$first getBBox] xMax]} {
+        miss "[$first getName] overlaps [$second getName]"
+    }
+}
+
+# pin sides and layers
+set die [$block getDieArea]
+set max_layer [[[$block getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        miss "$name has no pin"
+        continue
+    }
+    set box [[lindex [[lindex $pins 0] getBoxes] 0] ]
+    set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
+    if {[$layer getRoutingLevel] > $max_layer} {
+        miss "$name is on [$layer getName], above $::env(MAX_ROUTING_LAYER)"
+    }
+    set bbox [$bterm getBBox]
+    if {[$bbox xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$bbox xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$bbox yMin] == [$die yMin]} {
+        set side south
+        lappend south_pins [list [$bbox xMin] $name]
+    } else {
+        set side north
+    }
+    if {[string match s_axis_* $name]} {
+        set planned west
+    } elseif {[string match m_axis_* $name]} {
+        set planned east
+    } else {
+        set planned south
+    }
+    if {$side ne $planned} {
+        miss "$name is on the $side edge, planned $planned"
+    }
+}
+if {[lindex [lsort -integer -index 0 $south_pins] 0 1] ne "core_rst_n"} {
+    miss "core_rst_n is not the westernmost south pin"
+}
+set block_max_layer [$block getMaxRoutingLayer]
+if {$block_max_layer > $max_layer} {
+    miss "routing allowed up to level $block_max_layer, above $::env(MAX_ROUTING_LAYER)"
+}
+
+# edge registers
+set reach [dbu $::env(EDGE_REGISTER_REACH)]
+set edge_count 0
+foreach entry [edge_registers] {
+    lassign $entry name port
+    set box [[$block findInst $name] getBBox]
+    set pin [[$block findBTerm $port] getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    if {$distance > $reach} {
+        miss [format "edge register $name is %.1f um from $port" [microns $distance]]
+    }
+    incr edge_count
+}
+puts "edge registers checked: $edge_count"
+if {$edge_count < 67} {
+    miss "only $edge_count stream edge registers found, 67 expected"
+}
+
+# scan flops
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        incr plain
+    } elseif {[string match SDF* $master]} {
+        incr scan
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+            miss "[$inst getName] has SE off scan_en"
+        }
+    }
+}
+puts "scan flops $scan, other flops $plain"
+if {$plain > 0} {
+    miss "$plain flops without scan"
+}
+
+if {[llength $misses]} {
+    puts "floorplan check FAILED: [llength $misses] misses"
+    exit 1
+}
+puts "floorplan check passed"
+exit 0

@@ -1,0 +1,90 @@
+# Procedures shared by the flow stages
+
+proc read_libraries {} {
+    # The slow libraries' timing groups on output pins are harmless and repeat thousands of times.
+    suppress_message STA 1212
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+proc read_lefs {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+}
+
+# Open a stage's database with the slow libraries, the functional constraints and placement parasitics.
+proc open_stage {odb} {
+    read_libraries
+    read_db $odb
+    read_sdc $::env(SDC_FUNC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The SRAM inside a wrapper instance; flat synthesis joins the two names with a dot.
+proc wrapper_macro {wrapper} {
+    set block [ord::get_db_block]
+    foreach name [list $wrapper.u_macro $wrapper/u_macro] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "no macro inside $wrapper"
+}
+
+proc is_flop {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Stream edge registers: the flops whose D pin is driven straight from an s_axis input port, and the
+# flop behind the gate that drives s_axis_tready. Each comes as {instance port}.
+proc edge_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {![string match s_axis_t* $port] || $port eq "s_axis_tready"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found [list [[$iterm getInst] getName] $port]
+            }
+        }
+    }
+    set ready_gate [[[[$block findBTerm s_axis_tready] getNet] getFirstOutput] getInst]
+    if {[is_flop $ready_gate]} {
+        lappend found [list [$ready_gate getName] s_axis_tready]
+    }
+    foreach iterm [$ready_gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [is_flop [$driver getInst]]} {
+            lappend found [list [[$driver getInst] getName] s_axis_tready]
+        }
+    }
+    return $found
+}

@@ -1,0 +1,147 @@
+// Slot sequencing behind the stream port.
+// We carry each slot's coordinates down a short delay line so that the P0
+// bundle reaches the pyramid with its own row and column, and generate the
+// compositor's window controls from the timeline, keep the frame's shadow copy
+// of the pixel configuration, and open the datapath clock gate while a stripe
+// and its pipeline tail are in flight.
+module dof_sequencer
+  import dof_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic frame_start,
+  input  logic [11:0] cfg_focus,
+  input  logic [11:0] cfg_gain,
+  input  logic [127:0] cfg_weight,
+  output logic [11:0] shadow_focus,
+  output logic [11:0] shadow_gain,
+  output logic [127:0] shadow_weight,
+
+  input  logic tl_valid,
+  input  logic [12:0] tl_row,
+  input  logic [7:0] tl_col,
+  input  logic abandon,
+  input  logic [11:0] rows_m1,
+  input  logic [4:0] stripe_index,
+
+  input  logic weight_valid,
+  input  logic [PIXEL_BITS-1:0] weight_pixel,
+
+  output logic flush,
+  output logic p0_valid,
+  output logic p0_frame_row,
+  output logic [12:0] p0_row,
+  output logic [7:0] p0_col,
+  output logic [PIXEL_BITS-1:0] p0_pixel,
+
+  output logic in_valid,
+  output logic in_first,
+  output logic in_last,
+  output logic [2:0] in_phase_x,
+  output logic [2:0] in_phase_y,
+
+  output logic datapath_enable
+);
+
+  localparam int STAGES = P0_DELAY - 1;
+  localparam logic [7:0] WINDOW_FIRST = 8'(APRON + 11 - 1);
+  localparam logic [7:0] WINDOW_LAST = 8'(APRON + CORE_COLS + 11 - 2);
+  localparam logic [12:0] LAG_ROW = 13'(LAG);
+
+  // Configuration shadow copy
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      shadow_focus <= cfg_focus;
+      shadow_gain <= cfg_gain;
+      shadow_weight <= cfg_weight;
+    end
+  end
+
+  assign flush = abandon;
+
+  // Slot delay line
+  // A restart drops the old frame's slots still in the line, but not the new
+  // frame's first slot, which enters it at the same edge.
+  logic frame_row;
+  logic [STAGES:1] stage_valid;
+  logic [STAGES:1] stage_frame_row;
+  logic [12:0] stage_row [STAGES:1];
+  logic [7:0] stage_col [STAGES:1];
+
+  assign frame_row = tl_row <= {1'b0, rows_m1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      p0_valid <= 1'b0;
+    end else begin
+      stage_valid[1] <= tl_valid;
+      for (int k = 2; k <= STAGES; k++) begin
+        stage_valid[k] <= stage_valid[k-1] & ~abandon;
+      end
+      p0_valid <= stage_valid[STAGES] & weight_valid & ~abandon;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_frame_row[1] <= frame_row;
+    stage_row[1] <= tl_row;
+    stage_col[1] <= tl_col;
+    for (int k = 2; k <= STAGES; k++) begin
+      stage_frame_row[k] <= stage_frame_row[k-1];
+      stage_row[k] <= stage_row[k-1];
+      stage_col[k] <= stage_col[k-1];
+    end
+    p0_frame_row <= stage_frame_row[STAGES];
+    p0_row <= stage_row[STAGES];
+    p0_col <= stage_col[STAGES];
+    p0_pixel <= weight_pixel;
+  end
+
+  // Compositor window controls
+  // The window registers of pixel (x, y) load at the edge of slot
+  // (x + 27, y + 17), and tl_* holds the slot before it in the cycle ahead.
+  logic window_slot;
+  logic [12:0] window_last_row;
+
+  assign window_last_row = {1'b0, rows_m1} + LAG_ROW;
+  assign window_slot = tl_valid & (tl_col >= WINDOW_FIRST) & (tl_col <= WINDOW_LAST) & (tl_row >= LAG_ROW) & (tl_row <= window_last_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_first <= 1'b0;
+      in_last <= 1'b0;
+    end else begin
+      in_valid <= window_slot & ~abandon;
+      in_first <= window_slot & (stripe_index == 5'd0) & (tl_col == WINDOW_FIRST) & (tl_row == LAG_ROW);
+      in_last <= window_slot & (tl_col == WINDOW_LAST);
+    end
+  end
+
+  // Phases of column c = tl_col - 10 and row y = tl_row - 17
+  always_ff @(posedge clk) begin
+    in_phase_x <= tl_col[2:0] + 3'd6;
+    in_phase_y <= tl_row[2:0] + 3'd7;
+  end
+
+  // Datapath clock enable
+  // The gate stays open for a tail after the timeline ends so that the last
+  // drain slots leave the pipeline, and it is forced open during reset so that
+  // the synchronous reset reaches the gated valid bits.
+  logic [5:0] tail_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_count <= '1;
+    end else if (tl_valid) begin
+      tail_count <= '1;
+    end else if (tail_count != 6'd0) begin
+      tail_count <= tail_count - 6'd1;
+    end
+  end
+
+  assign datapath_enable = ~rst_n | tl_valid | (tail_count != 6'd0);
+
+endmodule

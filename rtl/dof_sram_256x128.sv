@@ -1,0 +1,45 @@
+// Single-port 128-bit SRAM with registered inputs and a read capture register
+module dof_sram_256x128 (
+  input  logic clk,
+  input  logic req_ce,
+  input  logic req_we,
+  input  logic [7:0] req_addr,
+  input  logic [127:0] req_wdata,
+  output logic [127:0] rd_data
+);
+
+  logic macro_ce;
+  logic macro_we;
+  logic [7:0] macro_addr;
+  logic [127:0] macro_wdata;
+  logic [127:0] macro_rdata;
+  logic read_pending;
+
+  // Macro input registers
+  always_ff @(posedge clk) begin
+    macro_ce <= req_ce;
+    macro_we <= req_we;
+    macro_addr <= req_addr;
+    macro_wdata <= req_wdata;
+  end
+
+  fakeram_256x128 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // Read capture
+  // The macro output is X in any cycle that follows an edge without a read,
+  // so we load the capture register only in the cycle after a read edge.
+  always_ff @(posedge clk) begin
+    read_pending <= macro_ce & ~macro_we;
+    if (read_pending) begin
+      rd_data <= macro_rdata;
+    end
+  end
+
+endmodule
