@@ -651,6 +651,8 @@ module dof_pyramid
   end
 
   // Read captures, three cycles after the request
+  logic [2:0] c2_read_kind;
+  logic c3_level1_read;
   logic [2:0] fr_reading;
   logic [2:0] c1_reading;
   logic [3:0][2:0] c2_reading;
@@ -673,9 +675,6 @@ module dof_pyramid
       stored_sum <= fr_rd_data;
     end
   end
-
-  logic [2:0] c2_read_kind;
-  logic c3_level1_read;
 
   always_ff @(posedge clk) begin
     c2_read_kind <= live ? next_c2_read : READ_NONE;

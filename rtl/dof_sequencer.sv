@@ -1,9 +1,9 @@
 // Slot sequencing behind the stream port.
-// We carry each slot's coordinates down a short delay line so that the P0
-// bundle reaches the pyramid with its own row and column, and generate the
-// compositor's window controls from the timeline, keep the frame's shadow copy
-// of the pixel configuration, and open the datapath clock gate while a stripe
-// and its pipeline tail are in flight.
+// Each slot's coordinates travel down a short delay line, so the P0 bundle
+// reaches the pyramid with its own row and column. The compositor's window
+// controls are decoded from the timeline. We also keep the frame's shadow copy
+// of the pixel configuration, and hold the datapath clock gate open while a
+// stripe and its pipeline tail are in flight.
 module dof_sequencer
   import dof_pkg::*;
 (
