@@ -12,7 +12,7 @@ export RESULTS REPORTS LOGS
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan place check image clean FORCE
+.PHONY: all synth floorplan place check check-floorplan image model-test cases-check clean FORCE
 all: place check image
 
 synth: $(OUT)/1_synth.v
@@ -62,8 +62,19 @@ check: $(OUT)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
 image: $(REPORTS)/3_place.png
-$(REPORTS)/3_place.png: $(OUT)/3_place.odb flow/image.tcl
+$(REPORTS)/3_place.png: $(OUT)/3_place.odb flow/image.tcl flow/image.py
 	$(call run_stage,3_image,$(OPENROAD) flow/image.tcl)
+
+check-floorplan: check
+
+# reference model self-tests, and the committed cases against a fresh generation
+model-test:
+	python3 model/test_model.py
+
+cases-check:
+	rm -rf $(OUT)/cases
+	python3 tests/gen_cases.py --out $(OUT)/cases
+	diff -r tests/cases $(OUT)/cases
 
 clean:
 	rm -rf $(OUT)

@@ -29,7 +29,7 @@ Plan review
        4m+12, so a row time holds at most one of each.
      - schedule model model/schedule.py (worst row per memory), RTL slot
        assertions in every bench case
-     - schedule model passes for 1 to 2,160 rows, assertions not yet run
+     - schedule model passes for 1 to 2,160 rows, and no slot assertion fired in the eight bench cases on RTL
    * - DR-2
      - With LAG 16, output row 8m read F_1 row 4m+1 and F_2 row 2m+1 in the
        row time in which the fill wrote them.
@@ -37,7 +37,7 @@ Plan review
      - LAG = 17, and a tap of weight 0 is never read. The frame takes
        10,454,400 cycles.
      - RTL slot assertions and the throughput figure in the workload case
-     - not yet run
+     - passes on RTL: no slot assertion fired, and the workload gives 160 cycles a row and 2,880 a stripe, so 10,454,400 cycles a frame
    * - DR-3
      - Counted from the read of a delay word, its fourth pixel reached
        ``m_axis_tdata`` at cycle 21, and a coarse word serves up to 23 pixels.
@@ -47,7 +47,7 @@ Plan review
        cycles.
      - compositing-depth check, seen to fail once on a pipeline lengthened to
        21 cycles
-     - not yet run
+     - not yet run, because the compositing-depth check is not written
    * - DR-4
      - Inverse depth 4,000 had no entry above 15 to interpolate toward, and
        CoC 10 gave level 3 with fraction 29, so the mux selected S_4.
@@ -56,7 +56,7 @@ Plan review
        the mux feeds S_3 to both inputs at level 3.
      - depth_extremes bench case (inverse depth 3,840 to 4,095, CoC
        saturated), four-state reset simulation
-     - not yet run
+     - passes on RTL (depth_extremes). The four-state simulation is not written yet
    * - DR-5
      - At the top of a stripe the fill computed rows below 0, and the first
        vertical-filter update read a word not written since reset.
@@ -65,7 +65,7 @@ Plan review
        each level writes without reading.
      - RTL slot assertions in every bench case, gate simulation from random
        memory contents
-     - not yet run
+     - passes on RTL (slot assertions). Gate simulation from random memory contents is not yet run
    * - DR-6
      - A one-cycle pause at row 100, column 50 of stripe 3 shifted every later
        beat, and every later stripe and frame, by one. A core reset in
@@ -75,7 +75,7 @@ Plan review
        with its H-th TLAST. Only the damaged stripe stays shifted.
      - errors case (underrun, short row, long row), resets case (core reset in
        mid-frame), each followed by a clean stripe
-     - not yet run
+     - passes on RTL (errors, resets), each damaged stripe followed by clean ones that match the model
    * - DR-7
      - A core reset while a unit's clock was gated left its valid bits random,
        so ``m_axis_tvalid`` was X after reset. A TUSER beat could also come
@@ -84,7 +84,7 @@ Plan review
      - Every gate's enable is forced on while its domain is in reset. The
        stream edge and copy registers are not gated.
      - four-state reset simulation, idle_reset case
-     - not yet run
+     - passes on RTL (idle_reset). The four-state simulation is not written yet
    * - DR-8
      - A core reset in mid-stripe with TREADY high completed a handshake and
        dropped the beat. A write at the ctrl reset edge lost its BVALID.
@@ -95,7 +95,7 @@ Plan review
        ``ctrl_rst_n``.
      - resets case (each reset alone in mid-traffic, transfers in the reset
        cycle and the first cycle after it)
-     - not yet run
+     - passes on RTL (resets), including beats offered in the reset cycles and in the first cycle after
    * - DR-9
      - At 53% the core is 270.8 um wide, and eight macros with eight 9 um
        channels need 271.88 um.
@@ -104,7 +104,7 @@ Plan review
        14 um, a row of 248 to 256 um with 5 um at each end.
      - floorplan check flow/check_floorplan, seen to fail once on a core too
        narrow
-     - not yet run
+     - FLOORPLAN_RESULT
    * - DR-10
      - The level mux alone (310 to 410 ps) and a bare output register after
        rounding fell under the 489 ps floor.
@@ -113,7 +113,7 @@ Plan review
        rounding feeds ``m_axis_tdata``. Register-only stages are exempt by
        name.
      - stage-usage check on placed timing at SS
-     - not yet run
+     - not yet run, because the stage-usage check is not written
    * - DR-11
      - The input stream's wire budget was given as 284 ps. After setup, the
        30 ps port-register offset and both port buffers about 120 ps is left,
@@ -123,7 +123,7 @@ Plan review
        placed within about 50 um of their pins.
      - placed timing of the stream ports at SS, floorplan check of those
        registers' distance from their pins
-     - not yet run
+     - not yet judged. Placed port timing is in the run record of the trial netlist
 
 Later review
 ============
@@ -143,4 +143,4 @@ Later review
      - Any accepted TUSER beat starts a new frame and abandons an unfinished
        one, also while discarding.
      - errors case
-     - not yet run
+     - passes on RTL (errors: a TUSER in mid-stripe and a TUSER while discarding, each followed by a clean frame)

@@ -8,7 +8,7 @@ and coverage, fills the uncovered parts of each level from the next coarser
 one, and writes every output pixel as a depth-selected blend of two levels,
 divided by its coverage and rounded to 10 bits. The datapath never stalls.
 Every slot carries a valid bit, so the latency from an input pixel to its
-output pixel is one constant, 2,744 core cycles.
+output pixel is one constant, 2,745 core cycles.
 
 The block is a flat hard macro, ``lohr_dof``, on ASAP7 at 1.125 GHz, with
 about 50,000 cells (estimate) and eight single-port SRAMs. What the ports and
@@ -79,12 +79,14 @@ Latency
 Slot (c, r) of a stripe is the edge ``slot_edge(c, r) = start + 160 r + c``,
 where ``start`` is the edge that accepted the stripe's first beat. If the beat
 of core pixel (x, y), at stripe column c = x+16, is accepted at edge n, the
-output pixel is transferred at edge n + 2744.
+output pixel is transferred at edge n + 2745, the edge at which the sink
+samples ``m_axis_tvalid`` high.
 
-2744 = 17 x 160 + 24
+2745 = 17 x 160 + 25
 
-The 24 cycles are the 11 slots by which the pixel's window registers follow
-its own column in row y+17, and the 13 register stages of compositing. One
+The 25 cycles are the 11 slots by which the pixel's window registers follow
+its own column in row y+17, the 13 register stages of compositing, and the
+edge at which the sink takes the beat from ``m_axis_tdata``. One
 pixel goes through these registers:
 
 ===========  ===============================================================
@@ -99,10 +101,11 @@ n+2730       SRAM capture register
 n+2731       window registers, slot (c+11, y+17)
 n+2732       first of the 12 stages in ``dof_composite``
 n+2744       ``m_axis_tdata``
+n+2745       transfer sampled by the sink
 ===========  ===============================================================
 
 Weighting and level selection have four register stages each. The output of
-stripe pixel (x, y) is at edge ``start + 160 y + x + 2760``, so each output
+stripe pixel (x, y) is at edge ``start + 160 y + x + 2761``, so each output
 row is 128 consecutive beats followed by 32 idle cycles.
 
 Frame time

@@ -52,12 +52,24 @@ foreach inst $order {
 if {$names ne $::env(MACRO_ORDER)} {
     miss "macro order west to east is {$names}, planned {$::env(MACRO_ORDER)}"
 }
+
+# place_macro moves each macro by less than one track pitch so that its pins sit on the tracks of their
+# layer; the macros therefore end up to that far off the north core edge, and that much is allowed.
+foreach mterm [[[lindex $order 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        break
+    }
+}
+set snap [lindex [[$block findTrackGrid $pin_layer] getGridPatternY 0] 2]
+puts [format "macro pins on %s, track pitch %d nm" [$pin_layer getName] $snap]
 foreach inst $order orientation {MY R0 MY R0 MY R0 MY R0} {
     if {[$inst getOrient] ne $orientation} {
         miss "[$inst getName] is [$inst getOrient], planned $orientation"
     }
-    if {[[$inst getBBox] yMax] != [$core yMax]} {
-        miss "[$inst getName] is not flush with the north core edge"
+    set offset [expr {[[$inst getBBox] yMax] - [$core yMax]}]
+    if {abs($offset) >= $snap} {
+        miss "[$inst getName] is not flush with the north core edge: top $offset nm off"
     }
 }
 set west_end [microns [expr {[[[lindex $order 0] getBBox] xMin] - [$core xMin]}]]
@@ -75,10 +87,15 @@ foreach {first second} $order {
     if {$width < 12.0 || $width > 14.0} {
         miss [format "channel between [$first getName] and [$second getName] is %.2f um, planned 12 to 14" $width]
     }
+    set bottom [[$first getBBox] yMin]
+    set top [[$first getBBox] yMax]
     set covered 0
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
-        if {[$blockage isSoft] && [$box xMin] <= $left && [$box xMax] >= $right && [$box yMax] >= [[$first getBBox] yMax]} {
+        if {![$blockage isSoft] || [$box xMin] > $left || [$box xMax] < $right} {
+            continue
+        }
+        if {[$box yMin] <= $bottom + $snap && [$box yMax] > $top - $snap} {
             set covered 1
         }
     }
@@ -106,7 +123,6 @@ foreach bterm [$block getBTerms] {
         miss "$name has no pin"
         continue
     }
-    set box [[lindex [[lindex $pins 0] getBoxes] 0] ]
     set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
     if {[$layer getRoutingLevel] > $max_layer} {
         miss "$name is on [$layer getName], above $::env(MAX_ROUTING_LAYER)"
@@ -148,15 +164,18 @@ foreach entry [edge_registers] {
     lassign $entry name port
     set box [[$block findInst $name] getBBox]
     set pin [[$block findBTerm $port] getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    set dx [expr {([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]
+    set distance [expr {abs($dx) + abs($dy)}]
     if {$distance > $reach} {
         miss [format "edge register $name is %.1f um from $port" [microns $distance]]
     }
     incr edge_count
 }
+# TDATA bits 63:52 are ignored and have no register: 52 data bits, TVALID, TLAST, TUSER and TREADY.
 puts "edge registers checked: $edge_count"
-if {$edge_count < 67} {
-    miss "only $edge_count stream edge registers found, 67 expected"
+if {$edge_count < 56} {
+    miss "only $edge_count stream edge registers found, 56 expected"
 }
 
 # scan flops

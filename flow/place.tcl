@@ -76,6 +76,11 @@ report_tns -digits 1
 # The fanout limit serves only the flow, so it is set here and not in the constraints. Registers that drive more
 # than 24 sinks get their load split, which repair_design does by buffering from placed timing.
 set_max_fanout $::env(MAX_REGISTER_FANOUT) [current_design]
+
+# The platform's x1p and xp cells, the slow hold buffers among them, stay out of repair as they stay out of synthesis.
+foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells -quiet $pattern]
+}
 repair_design
 detailed_placement
 check_placement -verbose

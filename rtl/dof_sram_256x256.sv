@@ -1,6 +1,7 @@
 // Single-port 256-bit SRAM with registered inputs and a read capture register
 module dof_sram_256x256 (
   input  logic clk,
+  input  logic scan_en,
   input  logic req_ce,
   input  logic req_we,
   input  logic [7:0] req_addr,
@@ -33,13 +34,25 @@ module dof_sram_256x256 (
   );
 
   // Read capture
-  // The macro output is X in any cycle that follows an edge without a read,
-  // so we load the capture register only in the cycle after a read edge.
+  // The macro output is X in any cycle that follows an edge without a read, so
+  // the capture register is loaded only in the cycle after a read edge. We gate
+  // its clock rather than its data, because an enable mux would put the read
+  // flag on every data bit.
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
     read_pending <= macro_ce & ~macro_we;
-    if (read_pending) begin
-      rd_data <= macro_rdata;
-    end
+  end
+
+  dof_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rd_data <= macro_rdata;
   end
 
 endmodule

@@ -251,6 +251,7 @@ module lohr_dof
 
   dof_sram_256x256 u_delay_bank0 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (delay_req_ce[0]),
     .req_we    (delay_req_we[0]),
     .req_addr  (delay_req_addr[0]),
@@ -260,6 +261,7 @@ module lohr_dof
 
   dof_sram_256x256 u_delay_bank1 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (delay_req_ce[1]),
     .req_we    (delay_req_we[1]),
     .req_addr  (delay_req_addr[1]),
@@ -269,6 +271,7 @@ module lohr_dof
 
   dof_sram_256x256 u_delay_bank2 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (delay_req_ce[2]),
     .req_we    (delay_req_we[2]),
     .req_addr  (delay_req_addr[2]),
@@ -278,6 +281,7 @@ module lohr_dof
 
   dof_sram_256x256 u_delay_bank3 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (delay_req_ce[3]),
     .req_we    (delay_req_we[3]),
     .req_addr  (delay_req_addr[3]),
@@ -349,6 +353,7 @@ module lohr_dof
 
   dof_sram_256x128 u_filter_rows (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (fr_req_ce),
     .req_we    (fr_req_we),
     .req_addr  (fr_req_addr),
@@ -358,6 +363,7 @@ module lohr_dof
 
   dof_sram_256x128 u_coarse1 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (c1_req_ce),
     .req_we    (c1_req_we),
     .req_addr  (c1_req_addr),
@@ -367,6 +373,7 @@ module lohr_dof
 
   dof_sram_256x128 u_coarse2 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (c2_req_ce),
     .req_we    (c2_req_we),
     .req_addr  (c2_req_addr),
@@ -376,6 +383,7 @@ module lohr_dof
 
   dof_sram_256x128 u_coarse3 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .req_ce    (c3_req_ce),
     .req_we    (c3_req_we),
     .req_addr  (c3_req_addr),

@@ -31,3 +31,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; scan_en only reaches the clock gates' SE pins in the RTL"
+
+# resets, in step with their clocks at 10% of the period
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.0889]
+
+[[timing.port]]
+name = "ctrl_rst_n"
+input_ns = [0.0, 0.1778]
+
+# shift mode keeps the functional port budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+
+# scan from the tester, 2.0 ns each way at 5 ns
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
