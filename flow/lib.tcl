@@ -77,13 +77,28 @@ proc edge_registers {} {
     if {[is_flop $ready_gate]} {
         lappend found [list [$ready_gate getName] s_axis_tready]
     }
+    # The flop has only QN, so an inverter, and after repair a buffer, can stand between it and the AND gate.
     foreach iterm [$ready_gate getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
         set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL" && [is_flop [$driver getInst]]} {
-            lappend found [list [[$driver getInst] getName] s_axis_tready]
+        for {set depth 0} {$depth < 4 && $driver ne "NULL"} {incr depth} {
+            set inst [$driver getInst]
+            if {[is_flop $inst]} {
+                lappend found [list [$inst getName] s_axis_tready]
+                break
+            }
+            set inputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend inputs $pin
+                }
+            }
+            if {[llength $inputs] != 1} {
+                break
+            }
+            set driver [[[lindex $inputs 0] getNet] getFirstOutput]
         }
     }
     return $found

@@ -79,3 +79,22 @@ Not checked in these runs: register-to-register paths below the port paths
 were not listed, the clock tree is ideal, scan chains are not stitched, and
 the fanout limit is met by buffering in ``repair_design`` rather than by
 cloning registers. The target (no worse than -44 ps at placement) is missed.
+
+Mutants
+=======
+
+``signoff run --only mutants`` caught 24 of 30 mutants over all modules on
+commit 9675c73 and passed the control group. A bench run that writes with W
+ahead of AW and reads with RREADY held low then caught 25 of 30 (bar 26).
+The survivors left, with what each needs:
+
+=========  ==============================================  ===========================================
+Survivor   Mutant                                          Test it needs
+=========  ==============================================  ===========================================
+1, 96      clock-gate tail count of the sequencer          not yet shown to reach a port
+12, 91     zero left pixel and the level-2 horizontal op   real content in the left apron of stripe 1
+21         weight entry 15, bit 0                          W[15] = 0 at depths 3,840 and above
+27         bit 12 of the fill's row register               rows of 4,096 and more, beyond a short run
+28         top bit of a level-1 sample channel             bright pixels blended from level 0 into 1
+105        read data reloaded while RVALID waits           a new ARADDR while RREADY is low
+=========  ==============================================  ===========================================
