@@ -98,3 +98,22 @@ Survivor   Mutant                                          Test it needs
 28         top bit of a level-1 sample channel             bright pixels blended from level 0 into 1
 105        read data reloaded while RVALID waits           a new ARADDR while RREADY is low
 =========  ==============================================  ===========================================
+
+Run trial-3
+===========
+
+With the TREADY register found through its inverter and placed beside its
+pin, the floorplan check passes (56 edge registers within reach, row ends
+13.55 and 13.58 um), but setup got worse:
+
+::
+
+    worst slack max -385.8
+    tns max -94613.8
+    Startpoint: s_axis_tvalid (input port clocked by core_clk)
+    Endpoint: shadow_weight[53]_reg
+
+Pinning the register west stretched the framing logic that still reads the
+pins, up to the enable of the configuration shadow copy. This confirms the
+cause found in trial-2. The fix is the RTL change named there, and it is the
+next run.

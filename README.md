@@ -26,15 +26,16 @@ the row says otherwise.
 |---|---|---|---|
 | Bench on RTL, every output beat and latency | all cases pass | 8 of 8 cases, `signoff` bench 12 of 12 items | met |
 | Frame time, 3840x2160 | at most 10.6 M cycles | 30 x (2160 x 160 + 2880) = 10,454,400 | met on RTL |
-| Mutants caught | 85% of 30, 70% of 20 control | 80% (24 of 30), control passes | open |
+| Mutants caught | 85% of 30, 70% of 20 control | 83% (25 of 30, commit 5d383ac), control passes | open |
 | Cells at first synthesis | about 50,000 (ceiling 100,000) | 61,483 cells, 8,422 um2 | 23% over the estimate |
 | Starting utilization | 53% | 53% at floorplan, 55% after placement | met |
 | Outline ratio | 1.6:1 | core 279.99 x 175.23 um | met |
-| Placed setup slack at SS | no worse than -44 ps | -266.1 ps, TNS -69.7 ns | open |
+| Placed setup slack at SS | no worse than -44 ps | -266.1 ps, TNS -69.7 ns (trial-2); -385.8 ps with the TREADY register pinned (trial-3, commit 5d383ac) | open |
 | Hold at placement | 0 | -6.8 ps | open |
 | Datapath register fanout | at most 24 | 24 (by buffering) | met at placement |
 | SLVT share | at most 25% | 0% at synthesis | no own check yet |
 | Early sign-off (constraints, taps) | PARTIAL with no failure | passes on the floorplan | met |
+| Floorplan check (utilization, row, channels, pins, edge registers) | | passes on trial-3 | met |
 | Routing, DRC, LVS, IR drop, power | | not run | open |
 | Stage usage, compositing depth, scan shift, four-state reset | | checks not written | open |
 
