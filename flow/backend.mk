@@ -11,8 +11,8 @@ CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUST
 GLOBAL_ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) \
                         $(SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(REPAIR_SETUP_ITERATIONS) $(MAX_REGISTER_FANOUT) $(DONT_USE) $(THREADS)
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DECAP_CELLS) $(FILL_CELLS) $(DETAILED_ROUTE_ITERATIONS) $(THREADS)
-ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_FILL_REACH) $(ECO_ROUTE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_SETUP_ITERATIONS) $(MAX_REGISTER_FANOUT) $(DONT_USE) \
-               $(RCX_RULES)
+ECO_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(ECO_FILL_REACH) $(ECO_ROUTE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
+               $(REPAIR_SETUP_ITERATIONS) $(MAX_REGISTER_FANOUT) $(DONT_USE) $(THREADS)
 
 $(STAMPS)/cts.md5: FORCE $(OUT)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
 	$(call hash_inputs,$(CTS_SETTINGS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
@@ -26,8 +26,11 @@ $(STAMPS)/route.md5: FORCE $(OUT)/5_1_grt.odb flow/route.tcl flow/corners.tcl fl
 $(STAMPS)/extract.md5: FORCE $(OUT)/5_route.odb flow/extract.tcl flow/lib.tcl
 	$(call hash_inputs,$(RCX_RULES))
 
-$(STAMPS)/eco.md5: FORCE $(OUT)/5_route.odb $(OUT)/5_route.spef flow/eco.tcl flow/corners.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
+$(STAMPS)/eco.md5: FORCE $(OUT)/5_route.odb $(OUT)/5_route.spef flow/eco.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
 	$(call hash_inputs,$(ECO_SETTINGS))
+
+$(STAMPS)/eco_route.md5: FORCE $(OUT)/5_3_eco_repair.odb flow/eco_route.tcl flow/lib.tcl
+	$(call hash_inputs,$(ROUTE_SETTINGS))
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts.md5
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
@@ -42,7 +45,10 @@ $(OUT)/5_route.odb: $(STAMPS)/route.md5
 $(OUT)/5_route.spef: $(STAMPS)/extract.md5
 	$(call run_stage,5_3_extract,$(OPENROAD) flow/extract.tcl)
 
-# The timing ECO repairs what the routed block still misses and routes the changes; with nothing to repair it
-# passes the routed database on.
-$(OUT)/5_3_eco.odb: $(STAMPS)/eco.md5
+# The timing ECO repairs what the routed block still misses on its extracted parasitics, then routes the block
+# again; with nothing to repair both steps pass the routed database on.
+$(OUT)/5_3_eco_repair.odb: $(STAMPS)/eco.md5
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(OUT)/5_3_eco.odb: $(STAMPS)/eco_route.md5
+	$(call run_stage,5_4_eco_route,$(OPENROAD) flow/eco_route.tcl)

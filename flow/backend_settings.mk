@@ -40,7 +40,10 @@ export CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS DEC
 
 # timing ECO: fill is taken out only this far (um) to each side of a changed cell, in its row and the two beside it
 ECO_FILL_REACH = 6
-# The ECO's incremental detailed route on the routed block reached 1.37 million markers within one iteration,
-# so the repair and route are left out and the stage only reports the routed timing (see the run records).
-ECO_ROUTE = 0
-export ECO_FILL_REACH ECO_ROUTE
+ECO_ROUTE = 1
+# Margins of the ECO's repair on extracted parasitics (ps, and percent of the slew limit), for the new route
+# of every wire that follows it
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 10
+ECO_SLEW_MARGIN = 10
+export ECO_FILL_REACH ECO_ROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
