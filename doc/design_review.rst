@@ -70,7 +70,7 @@ Plan review
      - RTL slot assertions in every bench case, gate simulation from random
        memory contents
      - passes on RTL (slot assertions), and sign-off's gate simulation of the
-       synthesized and routed netlists of full-3 passes (20 of 20 items); we
+       synthesized and routed netlists of full-3-eco passes (20 of 20 items); we
        did not check whether its SRAM models start from random contents
    * - DR-6
      - A one-cycle pause at row 100, column 50 of stripe 3 shifted every later
@@ -134,10 +134,11 @@ Plan review
        placed within about 50 um of their pins.
      - placed timing of the stream ports at SS, floorplan check of those
        registers' distance from their pins
-     - setup passes on every stream input in routed full-3, but hold misses
-       by 8.4 ps at FF from ``s_axis_tlast`` into its edge register (open);
-       the floorplan check finds all 56 edge registers within 50 um of their
-       pins
+     - in routed full-3-eco every stream input meets hold (at least 18.1 ps
+       at FF into the edge registers), but ``s_axis_tuser`` misses setup into
+       the TREADY register by 6.8 ps at SS, behind two hold buffers that the
+       ECO put ahead of its fork (open); the floorplan check finds all 56
+       edge registers within 50 um of their pins
 
 Later review
 ============

@@ -10,12 +10,13 @@ the band below them. These notes give what the chip must provide and what it
 gets. The port behaviour itself is specified in the interface document
 (Lohr-DOF interface).
 
-Every figure below comes from run full-3 (the layout of commit acdfb4c) and
-its sign-off, except the pin order, which was read from the database of
-run full-2 (the same floorplan script and settings). Full-3 is not signed off.
-Its remaining misses are listed in the run record (Clock correlation, the fill
-limit and the TREADY cone, section Detailed route and sign-off), and those
-that reach the ports are named where they apply.
+Every figure below comes from run full-3-eco (the routed layout of full-3,
+commit acdfb4c, repaired and routed again by the timing ECO of commit
+c271011) and its sign-off, except the pin order, which was read from the
+database of run full-2 (the same floorplan script and settings). The block is
+not signed off. Its remaining misses are listed in the run record (Timing ECO
+on the routed block), and those that reach the ports are named where they
+apply.
 
 
 Pins
@@ -141,13 +142,13 @@ Clocks
 ========  ============  ===================================  =====  =====  =====
 Clock     Period        Source                               SS     TT     FF
 ========  ============  ===================================  =====  =====  =====
-core_clk  888.889 ps    chip clock controller                390.7  292.9  238.9
+core_clk  888.889 ps    chip clock controller                389.9  292.4  238.6
 ctrl_clk  1,777.778 ps  the same, ``core_clk`` divided by 2  421.4  309.9  244.3
 ========  ============  ===================================  =====  =====  =====
 
 The last three columns are the insertion delay in ps, the mean clock arrival
 over each clock's registers, measured from the clock pin on the extracted
-layout in the full-3 sign-off.
+layout in the full-3-eco sign-off.
 
 ``ctrl_clk`` runs at 562.5 MHz. It is ``core_clk`` divided by two in the chip's
 clock controller, edge-aligned and synchronous. At the
@@ -163,9 +164,9 @@ A chip register that talks to the block must therefore be clocked that much
 later than the block's clock pin. The timing models are written with
 propagated clocks, so their arcs already include the insertion delay.
 
-The ctrl tree is meant to be balanced to the core tree. In full-3 it arrives
-30.7 ps later at SS and 5.4 ps later at FF, against 12.5 ps and 0.5 ps on the
-clock-tree stage's wire estimate.
+The ctrl tree is meant to be balanced to the core tree. In full-3-eco it
+arrives 31.5 ps later at SS and 5.7 ps later at FF, against 12.5 ps and 0.5 ps
+on the clock-tree stage's wire estimate.
 
 In scan shift both clocks run at 5 ns (200 MHz) from the tester, through the
 clock controller, with their edges aligned at the pins.
@@ -215,7 +216,7 @@ frame's TUSER beat only after the last write response.
 
 The testbench applies both resets together at the start of every run, and
 its resets case asserts each alone in mid-traffic and offers a transfer in
-the first cycle after each. In the full-3 sign-off the resets and idle_reset
+the first cycle after each. In the full-3-eco sign-off the resets and idle_reset
 cases pass on the RTL and in gate simulation of both netlists.
 
 
@@ -244,24 +245,24 @@ Ports                                                    Clock  func mode       
 The stream inputs land in edge registers with no logic ahead of them, and
 every input that reaches logic has a BUFx2 at its pin inside the block, as
 do the four ready outputs (``s_axis_tready``, ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready``) behind their AND gates. In full-3
-``s_axis_tlast`` misses hold into its edge register by 8.4 ps at FF, with four
-more stream and datapath endpoints under 8.4 ps (pending), so the chip should
-give the stream inputs at least 9 ps of hold margin at FF until that is
-repaired.
+``s_axil_wready`` and ``s_axil_arready``) behind their AND gates. In
+full-3-eco the stream inputs meet hold into their edge registers with at
+least 18.1 ps at FF. ``s_axis_tuser`` misses setup into the TREADY register by
+6.8 ps at SS (pending), so until that is repaired the chip should deliver
+TUSER 7 ps earlier than the 578 ps input delay.
 
 TREADY has two paths to its pin, one from its register and one from
 ``core_rst_n`` through the AND gate. The reset arrives 88.9 ps after the edge
-and must still reach the source within the same cycle. In full-3 this path
-from ``core_rst_n`` is the block's worst output path, with 58.5 ps of setup
-slack at SS against the 578 ps output budget (88.2 ps at TT and 104.5 ps at
-FF). At chip level it runs from the reset controller through the block to the
+and must still reach the source within the same cycle. In full-3-eco this
+path from ``core_rst_n`` is the block's worst output path, with 58.7 ps of
+setup slack at SS against the 578 ps output budget (88.4 ps at TT and
+104.7 ps at FF). At chip level it runs from the reset controller through the block to the
 source within one core cycle.
 
 The port registers are meant to lie within 5% of the period (44.4 ps) of
-their clock's mean arrival. In full-3 none of the 428 core port registers
-lies more than 25.3 ps from it at SS, and none of the 258 ctrl port registers
-more than 1.9 ps. Sign-off times every port path with
+their clock's mean arrival. In full-3-eco none of the 428 core port
+registers lies more than 24.1 ps from it at SS, and none of the 258 ctrl port
+registers more than 2.4 ps. Sign-off times every port path with
 the real arrivals, so this costs the block's slack and not the chip's budget.
 
 
@@ -287,7 +288,7 @@ stripe ends early. With a source that is always valid, rows are 160 cycles
 apart and stripes start (H+18) x 160 cycles apart.
 
 The testbench's sustained workload (two stripes, the source always valid)
-printed these figures in the full-3 sign-off:
+printed these figures in the full-3-eco sign-off:
 
 ==================================  ============
 Figure                              Value
@@ -313,7 +314,7 @@ fixed delay.
 
 The testbench checks the edge of every accepted beat and of every output
 transfer against the reference model, so the latency is checked on every
-pixel. In the full-3 sign-off it passes on the RTL (bench check, the
+pixel. In the full-3-eco sign-off it passes on the RTL (bench check, the
 workload case and the nine other cases) and in gate simulation of the
 synthesized and the final routed netlists (gatesim, all 20 items of
 synth/case=* and final/case=*, each from three random starts and one
@@ -326,7 +327,7 @@ Scan
 The block has full scan over 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` as the shift enable. The chains are
 inserted after synthesis, so the RTL ties ``scan_out`` low and only the
-netlist carries them. In full-3 they hold 12,260 scan flops, 258 on
+netlist carries them. In full-3-eco they hold 12,260 scan flops, 258 on
 ``ctrl_clk`` and 12,002 on ``core_clk``:
 
 ===========  ======  ==============================================  ===========
@@ -346,7 +347,7 @@ last ctrl flop) holds that flop's old bit through the edge at which the first
 core flop captures, which gives half a shift period of hold margin against
 skew between the two trees. A chain can therefore be shifted with both clocks
 running together. The shift simulation through all 16 chains passes on the
-final netlist of full-3 (1,598 shift cycles).
+final netlist of full-3-eco (1,598 shift cycles).
 
 Shift runs at 200 MHz on both clocks. In shift mode ``scan_en`` and
 ``scan_in`` get 2.0 ns of input delay and ``scan_out`` 2.0 ns of output delay,
@@ -359,8 +360,8 @@ checks carry no condition on SE that the timer honours, so the paths from
 and ``scan_out`` get half a core period each way (444 ps) there.
 
 Chain 9 begins with a ctrl flop, but its ``scan_in`` budget counts from the
-core clock, so its hold depends on the balance of the two trees. In full-3 it
-passes with 3.1 ps at SS, its worst corner.
+core clock, so its hold depends on the balance of the two trees. In
+full-3-eco it passes with 0.1 ps at SS, its worst corner.
 
 
 Power and IR drop
@@ -371,7 +372,7 @@ testbench's sustained workload. The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 =========================================  ==============================
-Figure (full-3)                            Value
+Figure (full-3-eco)                        Value
 =========================================  ==============================
 total power                                79.0 mW
 SRAMs, eight (estimate)                    41.6 mW
@@ -398,7 +399,7 @@ for them. These figures rest on that view and are estimates:
   the port budgets and the timing models' port arcs do not rest on that view.
 * The SRAMs' power, and with it the IR drop. Sign-off adds the 2.0 mW that
   the specification takes for each SRAM to the power that the typical model
-  gives at the workload, so each SRAM counts as about 5.2 mW in full-3
+  gives at the workload, so each SRAM counts as about 5.2 mW in full-3-eco
   (41.6 mW for the eight).
 * The SRAMs in the GDS, which stream as empty cells. The chip fills them with
   the memory compiler's layout, and DRC and LVS inside them are left to the
@@ -461,19 +462,19 @@ Note the following about the views:
 * The SDC of each mode refers its port budgets to the register pins nearest
   the mean clock arrival at SS and at FF alike.
 
-The timing models of run full-3 give these stream-port arcs, in ps and with
+The timing models of run full-3-eco give these stream-port arcs, in ps and with
 4 fF on the outputs:
 
 ==========================================  =====================  =====================
 Arc                                         SS                     FF
 ==========================================  =====================  =====================
-setup, s_axis_tdata (worst of 52 bits)      -181.9                 -145.8
-setup, s_axis_tvalid                        -216.6                 -154.8
-clock to output, s_axis_tready              535.4                  324.3
-clock to output, m_axis_tdata (worst of     509.2                  306.0
+setup, s_axis_tdata (worst of 52 bits)      -182.0                 -146.0
+setup, s_axis_tvalid                        -156.2                 -127.0
+clock to output, s_axis_tready              534.4                  323.6
+clock to output, m_axis_tdata (worst of     508.7                  305.3
 32 bits)
-hold, s_axis_tdata (worst of 52 bits)       255.6                  186.4
-hold, s_axis_tvalid                         297.8                  203.0
-hold, s_axis_tlast                          297.6                  202.8
-hold, s_axis_tuser                          292.7                  200.1
+hold, s_axis_tdata (worst of 52 bits)       251.1                  183.2
+hold, s_axis_tvalid                         233.0                  167.8
+hold, s_axis_tlast                          256.0                  178.1
+hold, s_axis_tuser                          233.1                  172.5
 ==========================================  =====================  =====================

@@ -718,7 +718,7 @@ registers'.
 Timing ECO
 ----------
 
-The routed block goes through one timing ECO before the final database. It
+The routed block goes through a timing ECO before the final database. It
 reads the routed block's extracted parasitics at both corners and only then
 the constraints, because the port budgets count from the register nearest
 the mean clock arrival, and sign-off picks that register on extracted
@@ -726,17 +726,23 @@ arrivals. Read the other way round, the register picked on estimated arrivals
 made the stream inputs' hold at FF look 11 ps better than sign-off found it.
 The ECO repairs slew, setup and hold, moves only the new and resized cells,
 gives their nets new global routes and then routes every signal wire again
-from its guides. An incremental route of the changed nets alone stopped on
-an untouched pin without an access point.
+from its guides. An incremental route of the changed nets alone stopped on an
+untouched pin without an access point (DRT-1231), on full-2 and again on
+full-3.
 
 The repair keeps 10 ps of setup and hold slack and 10% of the slew limit in
 hand. Every wire is laid again, so each path's parasitics change a little,
 and a new net is timed without wires until it is routed. Global routes and
 their detailed routes differed in hold by -2.0 ps on average with a standard
 deviation of 5.5 ps (full-2), so 10 ps covers close to two deviations. The
-slew margin of 32 ps covers the pins that sign-off found up to 72 ps over
-the limit when repair on global routes saw them under it, since the repair
-now sees those pins on extracted wires.
+slew margin (32 ps) is for the same change of route. The pins that sign-off
+found up to 72 ps over the limit need no more, because the repair now reads
+them on extracted wires. On full-3 that was not enough everywhere. The new
+route of every wire moved the clock trees as well, and the worst hold at SS
+(the ctrl chain head) came out 14.7 ps below the repair's figure. The hold
+repair kept setup only at zero, so a hold buffer ahead of the fork of
+``s_axis_tuser`` left the TREADY path 6.8 ps short after the route. The
+hold repair must keep the setup margin too (see the run records).
 
 
 Floorplan

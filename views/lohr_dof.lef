@@ -1946,33 +1946,33 @@ MACRO lohr_dof
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER LVTP ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER RVTN ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER RVTP ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER SLVTN ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER SLVTP ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M1 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M2 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M3 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M4 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M5 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M6 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M7 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
     LAYER M8 ;
-     RECT  0 0 285.876 179.987 ;
+     RECT  0 0 285.876 180.149 ;
   END
 END lohr_dof
 END LIBRARY

@@ -10,27 +10,28 @@ macro, `lohr_dof`, on ASAP7 at 1.125 GHz with eight single-port SRAMs.
 
 The block is **not signed off**. Run full-3 took the RTL (frozen, with the
 fill's color saturation added after a failing model test) through the whole
-flow to GDS at commit acdfb4c, and the whole `make signoff` on that layout
-printed "SIGNOFF FAIL lohr_dof (not signed off): 25 passed; failed: clocks;
-open: slack, electrical". Clocks failed only on a pending row of full-2 that
-it no longer needed, and that row is gone. The open items, each in
-signoff/pending, are setup 0.9 ps short on one endpoint, hold up to 8.4 ps
-short on five endpoints at FF, 178 pins up to 72 ps over the slew limit at
-SS, and the own utilization window. The timing ECO that would repair them is
-in the flow but switched off (see Known weaknesses). The hand-off views and
-release 1.0 come from this layout (runs/release_1.0.rst).
+flow to GDS at commit acdfb4c. The timing ECO of commit c271011 then repaired
+that routed block on its extracted parasitics and routed every signal wire
+again (run full-3-eco). The whole `make signoff` on the result printed
+"SIGNOFF OPEN lohr_dof (not signed off): 26 passed; open: slack,
+electrical". The open items, each in signoff/pending, are setup 6.8 ps short
+on one endpoint (`s_axis_tuser` into the TREADY register), 3 pins up to
+20.5 ps over the slew limit at SS, and the own utilization window. Every
+hold check passes. The hand-off views in views/ come from this layout;
+release 1.0 (runs/release_1.0.rst) came from full-3 before the ECO.
 
-![Final layout of run full-3, cells coloured by unit](runs/full-3_layout.png)
+![Final layout of run full-3-eco, cells coloured by unit](runs/full-3_eco_layout.png)
 
-The picture shows run full-3 without its wiring. The eight SRAMs stand in a
-row along the north edge, with their wrappers' registers in the channels.
+The picture shows run full-3-eco without its wiring. The eight SRAMs stand in
+a row along the north edge, with their wrappers' registers in the channels.
 Pixels come in from the west (input and weighting, then the pyramid in the
 middle), and the compositor at the east end feeds the output pins.
 
 ## Targets and results
 
-Figures come from run full-3 (layout of commit acdfb4c, sign-off
-configuration of commit 2fdb201) unless the row says otherwise.
+Figures come from run full-3-eco (layout of full-3 at commit acdfb4c, timing
+ECO and sign-off configuration of commit c271011) unless the row says
+otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -44,21 +45,21 @@ configuration of commit 2fdb201) unless the row says otherwise.
 | Starting utilization | 53% | 53.80% at the frozen outline (52.98% at freeze) | open (own window 53% +- 0.5) |
 | Outline | 1.6:1, fixed at RTL freeze | core 281.556 x 176.04 um, die 285.876 x 180.36 um (51,561 um2) | frozen |
 | Placed setup at SS | no worse than -44 ps | -18.3 ps, TNS -112.9 ps; -13.7 ps after global-route repair | met at placement |
-| Routed setup at SS, both modes | 0 | -0.9 ps on one endpoint | open |
-| Routed hold at SS, TT and FF, both modes | 0 | SS +3.1 ps; TT -0.2 ps on one endpoint; FF -8.4 ps on 5 (stream inputs into their edge registers) | open |
-| Slew | Liberty's limit (320 ps at SS) | 178 pins over at SS, worst 392 ps; none at TT or FF | open |
+| Routed setup at SS, both modes | 0 | -6.8 ps on one endpoint (`s_axis_tuser` into the TREADY register); -0.9 ps before the ECO | open |
+| Routed hold at SS, TT and FF, both modes | 0 | SS +0.1 ps, TT +5.8 ps, FF +5.6 ps; FF -8.4 ps on 5 endpoints before the ECO | met |
+| Slew | Liberty's limit (320 ps at SS) | 3 pins over at SS, worst 340.5 ps; none at TT or FF; 178 before the ECO | open |
 | Port buffers | a buffer at each port that switches | every input and every output | met |
-| Port-register skew | 5% of the period (44.4 ps) | 25.3 ps at SS, none of 428 over | met |
-| SLVT share | at most 25% of cells | 7.17% (5,399 of 75,303 cells) | met |
+| Port-register skew | 5% of the period (44.4 ps) | 24.1 ps at SS, none of 428 over | met |
+| SLVT share | at most 25% of cells | 7.25% (5,489 of 75,698 cells) | met |
 | Datapath register fanout | at most 24 | 23 at most, on the final database | met |
 | Stage usage at SS | every arithmetic stage at least 489 ps | shortest level.s3 at 586.4 ps, placed | met |
 | Compositing depth | at most 20 cycles | 16 from the delay banks, 17 from the coarse memories | met |
-| Clock trees | own limits: tree means within 30 ps, every register within 5% of the period of its tree's mean | means 29.1 ps apart (late arrivals, extracted), core registers within 35.6 ps of the mean | met |
+| Clock trees | own limits: tree means within 30 ps, every register within 5% of the period of its tree's mean | means 30.0 ps apart (late arrivals, extracted), core registers within 37.2 ps of the mean | met, at the limit |
 | Scan | 16 balanced chains, shift simulation | 16 chains of 766 and 767 flops, one lockup latch; shift simulation passes on the routed netlist (1,598 shift cycles) | met |
 | Four-state reset simulation | no control output unknown after reset | none in 5,539 cycles, 512 output beats known | met |
 | Equivalence, netlist to synthesis | proved | proved by `signoff` equiv (6 of 6 items) | met |
 | Netlist to RTL | proved | 12,441 of 12,759 registers proved, 318 of 38,968 compare points on random cycles only | met |
-| Routing and DRC | clean | 0 router violations after 7 iterations; `signoff` drc finds no class beyond a stock block's, routing check clean | met |
+| Routing and DRC | clean | 0 router violations after the ECO's route (5 iterations); `signoff` drc finds no class beyond a stock block's, routing check clean | met |
 | LVS | no short or open | metal and vias traced to the cells' pins, GDS matches the database (no device deck for ASAP7) | met |
 | Static IR drop | at most 2.5% per rail | 1.55% (10.9 mV) | met |
 | Power | reported | 79.0 mW at TT, with the SRAMs' typical model (estimate) | reported |
@@ -108,14 +109,16 @@ is read where it lies under `$FLOW_HOME`.
 
 ## Known weaknesses
 
-- The timing ECO stage is in the flow but its repair is switched off
-  (ECO_ROUTE = 0). Its extraction now runs in a session of its own, which
-  took the incremental route on full-2 from 1.37 million markers to 4,026,
-  869 and 838 in its first three iterations, but the router then stopped on a
-  pin without access point (DRT-1231) on a register that the repair had not
-  touched. The last setup, hold and slew misses of full-3 are therefore still
-  in the layout.
-- The ctrl tree ends 30.7 ps behind the core tree after routing, against
+- The timing ECO repairs on estimates for the nets that it creates and then
+  routes every wire again, which moved the clock trees and left one setup
+  path and three slew pins over (runs/timing_eco.rst). Its hold repair keeps
+  setup only at zero, which put two buffers ahead of the fork of
+  `s_axis_tuser`. A second pass that routes only its own changes stopped twice
+  with DRT-1231 on an untouched register, and is not in the flow.
+- Five mutants survive sign-off's draw. None of them changes any output for
+  any input, which was checked cycle by cycle on every bench case
+  (runs/timing_eco.rst, Surviving mutants), so no bench case can catch them.
+- The ctrl tree ends 31.5 ps behind the core tree after routing, against
   12.5 ps on the tree stage's estimate, so the crossings and the ctrl chain
   head have less hold margin than the flow planned for.
 - Global-route parasitics overrate the core tree's wires by about 65 ps and
