@@ -3,7 +3,7 @@
 .PHONY: cts route eco
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_route.odb
-eco: $(OUT)/5_3_eco.odb
+eco: $(OUT)/5_5_eco_vt.odb
 
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_WIRE_RESISTANCE) $(CLOCK_WIRE_CAPACITANCE) \
                $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_MAX_BUFFERS) $(CTS_BALANCE_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_SETUP_ITERATIONS) \
@@ -32,6 +32,12 @@ $(STAMPS)/eco.md5: FORCE $(OUT)/5_route.odb $(OUT)/5_route.spef flow/eco.tcl flo
 $(STAMPS)/eco_route.md5: FORCE $(OUT)/5_3_eco_repair.odb flow/eco_route.tcl flow/lib.tcl
 	$(call hash_inputs,$(ROUTE_SETTINGS))
 
+$(STAMPS)/eco2_extract.md5: FORCE $(OUT)/5_3_eco.odb flow/eco2_extract.tcl flow/lib.tcl
+	$(call hash_inputs,$(RCX_RULES))
+
+$(STAMPS)/eco_vt.md5: FORCE $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.spef flow/eco_vt.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
+	$(call hash_inputs,$(ECO_VT_SETUP_MARGIN) $(DONT_USE) $(THREADS))
+
 $(OUT)/4_cts.odb: $(STAMPS)/cts.md5
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
@@ -52,3 +58,10 @@ $(OUT)/5_3_eco_repair.odb: $(STAMPS)/eco.md5
 
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco_route.md5
 	$(call run_stage,5_4_eco_route,$(OPENROAD) flow/eco_route.tcl)
+
+# What the new route leaves is mended by Vt swaps alone, timed on the extraction of the routed ECO.
+$(OUT)/5_3_eco.spef: $(STAMPS)/eco2_extract.md5
+	$(call run_stage,5_5_eco2_extract,$(OPENROAD) flow/eco2_extract.tcl)
+
+$(OUT)/5_5_eco_vt.odb: $(STAMPS)/eco_vt.md5
+	$(call run_stage,5_5_eco_vt,$(OPENROAD) flow/eco_vt.tcl)

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 # The hand-off SDC is the func mode as signed off, with scan_en held at 0, so the flow's free scan_en is not
 # used here.
 read_libraries
-read_db $::env(RESULTS)/5_3_eco.odb
+read_db $::env(RESULTS)/5_5_eco_vt.odb
 read_sdc $::env(SDC_FUNC)
 
 write_db $::env(RESULTS)/6_final.odb

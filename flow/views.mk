@@ -17,7 +17,7 @@ sdc_func: $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc
 sdc_shift: $(VIEW_DIR)/$(DESIGN_NAME)_shift.sdc
 
 # final database and GDS
-$(STAMPS)/final.md5: FORCE $(OUT)/5_3_eco.odb flow/finish.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
+$(STAMPS)/final.md5: FORCE $(OUT)/5_5_eco_vt.odb flow/finish.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
 	$(call hash_inputs,$(PHYSICAL_CELLS))
 
 $(STAMPS)/gds.md5: FORCE $(OUT)/6_final.def flow/def2stream.py

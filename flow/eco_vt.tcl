@@ -1,0 +1,152 @@
+# Lohr-DOF threshold-voltage ECO on the routed block after the timing ECO
+
+source flow/lib.tcl
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+set reports $::env(REPORTS)
+
+# corners
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS)/5_3_eco.odb
+set block [ord::get_db_block]
+
+# The Vt flavours of a cell share its footprint and pins (the LEFs differ only in the implant layers), so a
+# swap needs no new wire, and the extraction of the routed block stays exact for timing after it.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS)/5_3_eco.spef
+}
+read_flow_constraints
+
+proc worst {corner side} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc slew_pins {} {
+    set file $::env(REPORTS)/5_5_eco_vt_slew.txt
+    report_check_types -max_slew -violators -digits 1 > $file
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc summary {title} {
+    return [format "%s, slow setup %.1f ps hold %.1f ps, fast hold %.1f ps, slew violators %d" $title \
+        [worst slow max] [worst slow min] [worst fast min] [sta::max_slew_violation_count]]
+}
+
+# The next faster flavour of a cell, or nothing.
+proc faster_cell {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
+        return ""
+    }
+    set next [expr {$vt eq "R" ? "L" : "SL"}]
+    foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $stem$next]} {
+            return ""
+        }
+    }
+    return $stem$next
+}
+
+# A swap stays when it helps its own miss and leaves every hold check at least where it started (or 2 ps).
+set hold_floor_slow [expr {min([worst slow min], 2.0)}]
+set hold_floor_fast [expr {min([worst fast min], 2.0)}]
+proc try_swap {inst better} {
+    set old [[$inst getMaster] getName]
+    set new [faster_cell $inst]
+    if {$new eq ""} {
+        return 0
+    }
+    replace_cell [$inst getName] $new
+    if {[uplevel #0 $better] && [worst slow min] >= $::hold_floor_slow && [worst fast min] >= $::hold_floor_fast} {
+        puts "[$inst getName] $old -> $new"
+        return 1
+    }
+    puts [format "%s %s -> %s kept out, slow setup %.1f ps hold %.1f ps, fast hold %.1f ps" [$inst getName] $old $new \
+        [worst slow max] [worst slow min] [worst fast min]]
+    replace_cell [$inst getName] $old
+    return 0
+}
+
+set summary_file [open $reports/5_5_eco_vt.txt w]
+puts $summary_file [summary "after the timing ECO"]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_5_eco_vt_before.txt
+report_check_types -max_slew -violators -digits 1 >> $reports/5_5_eco_vt_before.txt
+set swapped 0
+set ::setup_start [worst slow max]
+set ::slew_before [sta::max_slew_violation_count]
+
+# slew: the driver of each pin over the limit, while the pin's slew falls
+proc pin_slew {name} {
+    set pin [get_pins $name]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+foreach name [slew_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set ::slew_pin $name
+    set ::slew_now [pin_slew $name]
+    while {[try_swap $inst {expr {[pin_slew $::slew_pin] < $::slew_now && [worst slow max] >= min(0, $::setup_start)}}]} {
+        incr swapped
+        set ::slew_now [pin_slew $name]
+    }
+}
+
+# setup: the cells on each failing path at SS, from its endpoint back
+set ::slew_before [sta::max_slew_violation_count]
+set margin $::env(ECO_VT_SETUP_MARGIN)
+# Paths are read out before any swap, because a swap invalidates them. The clock trees are left alone.
+set failing {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 -slack_max $margin] {
+    set cells {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+        if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+            lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    lappend failing [list [get_full_name [$path_end pin]] $cells]
+}
+foreach entry $failing {
+    lassign $entry endpoint cells
+    set ::endpoint_slack [get_property [get_pins $endpoint] slack_max]
+    foreach name $cells {
+        if {$::endpoint_slack >= $margin} {
+            break
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [is_flop $inst]} {
+            continue
+        }
+        set check [list apply {{endpoint} {
+            set slack [get_property [get_pins $endpoint] slack_max]
+            expr {$slack > $::endpoint_slack && [sta::max_slew_violation_count] <= $::slew_before}
+        }} $endpoint]
+        while {[try_swap $inst $check]} {
+            incr swapped
+            set ::endpoint_slack [get_property [get_pins $endpoint] slack_max]
+        }
+    }
+}
+
+puts $summary_file [summary "after $swapped Vt swaps"]
+close $summary_file
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_5_eco_vt_after.txt
+report_check_types -max_slew -violators -digits 1 >> $reports/5_5_eco_vt_after.txt
+write_db $::env(RESULTS)/5_5_eco_vt.odb
