@@ -134,11 +134,10 @@ Plan review
        placed within about 50 um of their pins.
      - placed timing of the stream ports at SS, floorplan check of those
        registers' distance from their pins
-     - in routed full-3-eco every stream input meets hold (at least 18.1 ps
-       at FF into the edge registers), but ``s_axis_tuser`` misses setup into
-       the TREADY register by 6.8 ps at SS, behind two hold buffers that the
-       ECO put ahead of its fork (open); the floorplan check finds all 56
-       edge registers within 50 um of their pins
+     - passes in routed full-3-eco: every stream input meets setup and hold
+       at every corner, the tightest being ``s_axis_tuser`` into the TREADY
+       register with 5.1 ps at SS; the floorplan check finds all 56 edge
+       registers within 50 um of their pins
 
 Later review
 ============

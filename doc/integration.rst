@@ -11,12 +11,11 @@ gets. The port behaviour itself is specified in the interface document
 (Lohr-DOF interface).
 
 Every figure below comes from run full-3-eco (the routed layout of full-3,
-commit acdfb4c, repaired and routed again by the timing ECO of commit
-c271011) and its sign-off, except the pin order, which was read from the
-database of run full-2 (the same floorplan script and settings). The block is
-not signed off. Its remaining misses are listed in the run record (Timing ECO
-on the routed block), and those that reach the ports are named where they
-apply.
+commit acdfb4c, repaired and routed again by the timing ECO, with its Vt
+swaps, of commit 38e2b33) and its sign-off, except the pin order, which was read from the
+database of run full-2 (the same floorplan script and settings). The run
+record (Timing ECO on the routed block) gives the sign-off result and what
+is still open.
 
 
 Pins
@@ -246,10 +245,9 @@ The stream inputs land in edge registers with no logic ahead of them, and
 every input that reaches logic has a BUFx2 at its pin inside the block, as
 do the four ready outputs (``s_axis_tready``, ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready``) behind their AND gates. In
-full-3-eco the stream inputs meet hold into their edge registers with at
-least 18.1 ps at FF. ``s_axis_tuser`` misses setup into the TREADY register by
-6.8 ps at SS (pending), so until that is repaired the chip should deliver
-TUSER 7 ps earlier than the 578 ps input delay.
+full-3-eco every stream input meets its setup and hold budgets at every
+corner. The tightest is ``s_axis_tuser`` into the TREADY register, with 5.1 ps
+of setup slack at SS.
 
 TREADY has two paths to its pin, one from its register and one from
 ``core_rst_n`` through the AND gate. The reset arrives 88.9 ps after the edge
@@ -476,5 +474,5 @@ clock to output, m_axis_tdata (worst of     508.7                  305.3
 hold, s_axis_tdata (worst of 52 bits)       251.1                  183.2
 hold, s_axis_tvalid                         233.0                  167.8
 hold, s_axis_tlast                          256.0                  178.1
-hold, s_axis_tuser                          233.1                  172.5
+hold, s_axis_tuser                          244.0                  175.6
 ==========================================  =====================  =====================

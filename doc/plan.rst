@@ -744,6 +744,15 @@ repair kept setup only at zero, so a hold buffer ahead of the fork of
 ``s_axis_tuser`` left the TREADY path 6.8 ps short after the route. The
 hold repair must keep the setup margin too (see the run records).
 
+What the new route leaves is mended without another route. The routed block
+is extracted again, and cells are swapped to a faster Vt flavour, which has
+the same footprint and pins, so no wire moves and the extraction stays exact.
+The driver of each pin over the slew limit is swapped while that pin's slew
+falls, then the cells on each path within 2 ps of failing setup, from its
+start, while its slack rises. A swap is kept only if no hold check falls below
+where it started or 2 ps, and the clock trees are left alone. The SLVT share
+rises by a few cells, well inside its 25%.
+
 
 Floorplan
 =========

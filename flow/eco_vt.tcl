@@ -109,7 +109,7 @@ foreach name [slew_pins] {
     }
 }
 
-# setup: the cells on each failing path at SS, from its endpoint back
+# setup: the cells on each path within the margin at SS, from its start
 set ::slew_before [sta::max_slew_violation_count]
 set margin $::env(ECO_VT_SETUP_MARGIN)
 # Paths are read out before any swap, because a swap invalidates them. The clock trees are left alone.

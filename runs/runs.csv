@@ -14,4 +14,5 @@ trial-10,working tree,clock tree,-80.8,-345.0,2.3,not routed,not routed,8852 at 
 trial-11,28df5c5,global route,-3.5,-11.1,6.8,0,not routed,not read,fitted clock estimate and branch balance; 1715 + 1948 hold buffers; ctrl 8 ps from core at SS after the tree
 full-3a,0d388da,global route (stopped),-76.0,-76.0,-30.2,not read,not routed,not read,fill saturation in the RTL; TREADY cone placed 77 um from its register; beat_valid hold left by repair
 full-3,acdfb4c,detailed route and whole sign-off,-0.9,-0.9,-8.4,0 at global route,0 (sign-off drc pass),9020 at synthesis,fitted clock estimate; TREADY cone by its register; tie cell per load; fill saturation; 7 router iterations to 0; ECO repair off; port skew 25.3 ps; 178 slew pins at SS
-full-3-eco,c271011,timing ECO and whole sign-off,-6.8,-6.8,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,ECO on the routed full-3: SPEF read ahead of the constraints; 440 changed cells; every signal wire routed again (5 iterations to 0); 3 slew pins at SS; second pass stopped with DRT-1231 and left out
+full-3-eco-route,c271011,timing ECO route and whole sign-off,-6.8,-6.8,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,ECO on the routed full-3 with the SPEF read ahead of the constraints; 440 changed cells; every signal wire routed again (5 iterations to 0); 3 slew pins at SS; a second pass stopped with DRT-1231 and was left out
+full-3-eco,38e2b33,Vt swaps and whole sign-off,0.2,0.0,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,4 Vt swaps on the routed ECO (2 slew drivers and one hold buffer on s_axis_tuser); signoff run SIGNOFF PASS; own utilization window still missed

@@ -10,7 +10,7 @@ lohr_dof,exceptions,1
 lohr_dof,hold_slack_ns,0.000139
 lohr_dof,period_ns,0.888889
 lohr_dof,power_mw,79.03
-lohr_dof,setup_slack_ns,-0.006771
+lohr_dof,setup_slack_ns,0.000225
 lohr_dof,synth_cells,65341
 lohr_dof,timed_endpoints,64393
 lohr_dof,uhd_frame_cycles,1.04544e+07

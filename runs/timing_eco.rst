@@ -7,10 +7,11 @@ endpoint, hold up to 8.4 ps short on five port endpoints at FF, and 178 pins
 over the slew limit at SS (see the run record of full-3). The timing ECO
 that should mend them was switched off, because its incremental route had
 stopped with DRT-1231 on full-2. This record covers the ECO as it now runs on
-the routed database of full-3, the whole ``make signoff`` after it, and a
-second pass that was tried and left out. Everything ran with ``make`` at 8
+the routed database of full-3 (a repair and a route of every wire, then Vt
+swaps that move no wire), the whole ``make signoff`` after each, and a second
+repair pass that was tried and left out. Everything ran with ``make`` at 8
 threads on the build of full-3, whose stages up to the route were kept, with
-the flow files of the commit that lands this record.
+the flow files of commit 38e2b33 (the route part is that of commit c271011).
 
 First pass
 ==========
@@ -79,41 +80,72 @@ the guides are not the cause. The register and its SI net were not touched
 by the repair. The script then meant to take that net's wire out and route
 again, but it looked the instance up without the escapes in its name and
 stopped. Each try took about 45 minutes to reach the error, so the pass was
-left out of the flow, and the layout below is the first pass's.
+left out of the flow.
+
+Vt swaps on the routed block
+============================
+
+Both misses left after the route could be mended without moving a wire. The
+Vt flavours of an ASAP7 cell have the same footprint and pins (their LEFs
+differ only in the implant layers), so a swap keeps the routing and the
+extraction of the routed block stays exact for timing. A new step extracts
+the block after the route and swaps cells to the next faster flavour, first
+the driver of each slew pin while that pin's slew falls, then the cells of
+each path within 2 ps of failing setup at SS, from its start, while its
+slack rises. A swap stays only if no hold check falls below where it started
+or 2 ps, and clock tree cells are left alone. A first try of the step had
+walked the launch clock paths too, where the hold floor turned back two
+datapath clock buffers (SS hold -5.0 and -4.0 ps) but kept a third. The final
+step made four swaps::
+
+    _062520_ INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL
+    _064201_ INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL
+    hold28121 BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_L
+    hold28121 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+    after the timing ECO, slow setup -6.7 ps hold 0.1 ps, fast hold 5.6 ps, slew violators 3
+    after 4 Vt swaps, slow setup 0.2 ps hold 0.1 ps, fast hold 5.6 ps, slew violators 0
+
+The worst setup path is now inside the fill (``u_pyramid.fill_level2_reg_clone9``
+into ``u_pyramid.u_fill.up[59]_reg``, +0.2 ps), which was already there before
+the swaps and where the step found no cell to swap.
 
 Results
 =======
 
-=============================  ==============================  ==============================
-Class                          full-3                          full-3 with the ECO
-=============================  ==============================  ==============================
-setup at SS                    -0.9 ps, 1 endpoint             -6.8 ps, 1 endpoint (TREADY)
-hold at SS                     +3.1 ps                         +0.1 ps
-hold at TT                     -0.2 ps, 1 endpoint             +5.8 ps
-hold at FF                     -8.4 ps, 5 endpoints            +5.6 ps
-slew at SS                     178 pins, worst 392 ps          3 pins, worst 340.5 ps
-port-register skew at SS       25.3 ps                         24.1 ps (limit 44.4)
-own clock_trees check          pass, means 29.1 ps apart       pass, means 30.0 ps apart
-cells placed                   75,303                          75,698
-routing, drc, lvs              pass                            pass
-rtl, equiv, gatesim, mutants   pass                            pass
-static IR drop                 1.55%                           1.55%
-power at TT                    79.0 mW                         79.0 mW
-verdict                        FAIL, 25 passed                 OPEN, 26 passed
-=============================  ==============================  ==============================
+=============================  ========================  ========================  ========================
+Class                          full-3                    after the ECO's route     after the Vt swaps
+=============================  ========================  ========================  ========================
+setup at SS                    -0.9 ps, 1 endpoint       -6.8 ps, 1 endpoint       +0.2 ps
+hold at SS                     +3.1 ps                   +0.1 ps                   +0.1 ps
+hold at TT                     -0.2 ps, 1 endpoint       +5.8 ps                   +5.8 ps
+hold at FF                     -8.4 ps, 5 endpoints      +5.6 ps                   +5.6 ps
+slew at SS                     178 pins, worst 392 ps    3 pins, worst 340.5 ps    none, worst 313.9 ps
+port-register skew at SS       25.3 ps                   24.1 ps                   24.1 ps (limit 44.4)
+cells placed                   75,303                    75,698                    75,698
+routing, drc, lvs              pass                      pass                      pass
+signoff verdict                FAIL, 25 passed           OPEN, 26 passed           PASS
+=============================  ========================  ========================  ========================
 
-The verdict of the whole ``make signoff`` was ``SIGNOFF OPEN lohr_dof (not
-signed off): 26 passed; open: slack, electrical``, and every own check but
-utilization passed. The tree means are now exactly at the own check's 30 ps.
+The whole ``make signoff`` after the Vt swaps printed ``SIGNOFF FAIL lohr_dof
+(not signed off): 26 passed; failed: slack, electrical``, where both failures
+were the pending rows of the earlier run (``nothing fails under the pending
+row lohr_dof:slack: remove the row``). With those rows removed, ``signoff
+run`` on the same build printed ``SIGNOFF PASS lohr_dof: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults``. Its drc check ran the
+deck on 111 of the die's 551 windows, as that check draws them. The own checks of that
+make run all pass except utilization (53.80% against the own window of
+53% +- 0.5), which is unchanged by the ECO and stays pending.
 
 What is left
 ============
 
-Both misses come from the first pass's route of every wire after a repair
-that was tuned on estimates. The next run puts the second pass's lessons
-into the first pass: hold repair with the setup margin, and a larger slew
-margin on nets that the repair itself creates. It then needs one more route
-of every wire (about 70 minutes) and a sign-off.
+Setup and hold close with almost nothing to spare: +0.2 ps of setup at SS
+inside the fill and +0.1 ps of hold at SS on the ctrl chain head, because
+the ECO's route of every wire moved the clock trees. A cleaner ECO would
+keep the setup margin in its hold repair and route only its changes, which
+needs the incremental route to get past DRT-1231. The mutant survivors below
+need no new test, and the utilization window needs a synthesis that keeps
+fewer flops for the netlist-to-RTL proof.
 
 Surviving mutants
 =================

@@ -8,17 +8,16 @@ and writes every core pixel as a depth-selected blend of two levels divided by
 its coverage. The latency is fixed at 2,746 core cycles. It is a flat hard
 macro, `lohr_dof`, on ASAP7 at 1.125 GHz with eight single-port SRAMs.
 
-The block is **not signed off**. Run full-3 took the RTL (frozen, with the
-fill's color saturation added after a failing model test) through the whole
-flow to GDS at commit acdfb4c. The timing ECO of commit c271011 then repaired
-that routed block on its extracted parasitics and routed every signal wire
-again (run full-3-eco). The whole `make signoff` on the result printed
-"SIGNOFF OPEN lohr_dof (not signed off): 26 passed; open: slack,
-electrical". The open items, each in signoff/pending, are setup 6.8 ps short
-on one endpoint (`s_axis_tuser` into the TREADY register), 3 pins up to
-20.5 ps over the slew limit at SS, and the own utilization window. Every
-hold check passes. The hand-off views in views/ come from this layout;
-release 1.0 (runs/release_1.0.rst) came from full-3 before the ECO.
+The block is **not signed off**, though `signoff` itself passes. Run full-3
+took the RTL (frozen, with the fill's color saturation added after a failing
+model test) through the whole flow to GDS at commit acdfb4c. The timing ECO
+of commit 38e2b33 then repaired that routed block on its extracted
+parasitics, routed every signal wire again, and mended the last setup path
+and slew pins by Vt swaps that move no wire (run full-3-eco). On that layout
+`signoff run` printed "SIGNOFF PASS", and every own check passes except the
+utilization window (53.80% against 53% +- 0.5 at the frozen outline), which
+stays in signoff/pending. The hand-off views in views/ come from this
+layout. Release 1.0 (runs/release_1.0.rst) came from full-3 before the ECO.
 
 ![Final layout of run full-3-eco, cells coloured by unit](runs/full-3_eco_layout.png)
 
@@ -30,7 +29,7 @@ middle), and the compositor at the east end feeds the output pins.
 ## Targets and results
 
 Figures come from run full-3-eco (layout of full-3 at commit acdfb4c, timing
-ECO and sign-off configuration of commit c271011) unless the row says
+ECO and sign-off configuration of commit 38e2b33) unless the row says
 otherwise.
 
 | Target | Limit | Measured | Status |
@@ -45,12 +44,12 @@ otherwise.
 | Starting utilization | 53% | 53.80% at the frozen outline (52.98% at freeze) | open (own window 53% +- 0.5) |
 | Outline | 1.6:1, fixed at RTL freeze | core 281.556 x 176.04 um, die 285.876 x 180.36 um (51,561 um2) | frozen |
 | Placed setup at SS | no worse than -44 ps | -18.3 ps, TNS -112.9 ps; -13.7 ps after global-route repair | met at placement |
-| Routed setup at SS, both modes | 0 | -6.8 ps on one endpoint (`s_axis_tuser` into the TREADY register); -0.9 ps before the ECO | open |
+| Routed setup at SS, both modes | 0 | +0.2 ps (inside the fill); -0.9 ps before the ECO | met |
 | Routed hold at SS, TT and FF, both modes | 0 | SS +0.1 ps, TT +5.8 ps, FF +5.6 ps; FF -8.4 ps on 5 endpoints before the ECO | met |
-| Slew | Liberty's limit (320 ps at SS) | 3 pins over at SS, worst 340.5 ps; none at TT or FF; 178 before the ECO | open |
+| Slew | Liberty's limit (320 ps at SS) | none over, worst 313.9 ps at SS; 178 pins over before the ECO | met |
 | Port buffers | a buffer at each port that switches | every input and every output | met |
 | Port-register skew | 5% of the period (44.4 ps) | 24.1 ps at SS, none of 428 over | met |
-| SLVT share | at most 25% of cells | 7.25% (5,489 of 75,698 cells) | met |
+| SLVT share | at most 25% of cells | 7.26% (5,492 of 75,698 cells) | met |
 | Datapath register fanout | at most 24 | 23 at most, on the final database | met |
 | Stage usage at SS | every arithmetic stage at least 489 ps | shortest level.s3 at 586.4 ps, placed | met |
 | Compositing depth | at most 20 cycles | 16 from the delay banks, 17 from the coarse memories | met |
@@ -59,7 +58,7 @@ otherwise.
 | Four-state reset simulation | no control output unknown after reset | none in 5,539 cycles, 512 output beats known | met |
 | Equivalence, netlist to synthesis | proved | proved by `signoff` equiv (6 of 6 items) | met |
 | Netlist to RTL | proved | 12,441 of 12,759 registers proved, 318 of 38,968 compare points on random cycles only | met |
-| Routing and DRC | clean | 0 router violations after the ECO's route (5 iterations); `signoff` drc finds no class beyond a stock block's, routing check clean | met |
+| Routing and DRC | clean | 0 router violations after the ECO's route (5 iterations); `signoff` drc (deck on 111 of the die's 551 windows) finds no class beyond a stock block's, routing check clean | met |
 | LVS | no short or open | metal and vias traced to the cells' pins, GDS matches the database (no device deck for ASAP7) | met |
 | Static IR drop | at most 2.5% per rail | 1.55% (10.9 mV) | met |
 | Power | reported | 79.0 mW at TT, with the SRAMs' typical model (estimate) | reported |
@@ -109,12 +108,12 @@ is read where it lies under `$FLOW_HOME`.
 
 ## Known weaknesses
 
-- The timing ECO repairs on estimates for the nets that it creates and then
-  routes every wire again, which moved the clock trees and left one setup
-  path and three slew pins over (runs/timing_eco.rst). Its hold repair keeps
-  setup only at zero, which put two buffers ahead of the fork of
-  `s_axis_tuser`. A second pass that routes only its own changes stopped twice
-  with DRT-1231 on an untouched register, and is not in the flow.
+- Setup and hold close with almost nothing to spare: +0.2 ps of setup at SS
+  and +0.1 ps of hold at SS on the ctrl chain head. The ECO routes every wire
+  again after a repair made on estimates for its own new nets, and that route
+  moved the clock trees (runs/timing_eco.rst). A second ECO pass that routes
+  only its own changes stopped twice with DRT-1231 on an untouched register,
+  and is not in the flow.
 - Five mutants survive sign-off's draw. None of them changes any output for
   any input, which was checked cycle by cycle on every bench case
   (runs/timing_eco.rst, Surviving mutants), so no bench case can catch them.
