@@ -26,8 +26,8 @@ agrees with sign-off::
     routed, slow setup -0.9 ps hold 3.4 ps, fast setup 104.5 ps hold -8.3 ps, slew violators 178
     reference pins, core_clk slow -0.0 ps, core_clk fast +0.0 ps, ctrl_clk slow -0.1 ps, ctrl_clk fast +0.0 ps
 
-The worst slew pins sat on short-lived repair choices of the global-route
-stage, for example the QN of ``delay_req_wdata[45]_reg`` (SDFHx1) driving six
+The worst slew pins were on nets that repair on global routes had left as
+they were, for example the QN of ``delay_req_wdata[45]_reg`` (SDFHx1) driving six
 loads over 103 um, at 392 ps. On the extracted wires 1,018 pins were above
 256 ps, 402 above 288 ps and 130 above 320 ps. With 10 ps of setup and hold
 and 10% of the slew limit in hand, the repair resized 40 cells and added 278
@@ -57,7 +57,7 @@ register (setup at SS). Hold repair only kept setup at zero on its own
 estimate, and the new route then took 6.8 ps. The same edge register ended
 20.9 ps above its hold limit at FF, so one buffer would have served. The
 slew misses are the inverters from the delay-bank write registers to the
-SRAM pins, on nets the first route had laid differently. The worst hold at
+SRAM pins, on nets that the new route laid again. The worst hold at
 SS, at the ctrl chain head, came out 14.7 ps below the repair's figure
 (+0.14 ps), because the clock nets were routed again too.
 
@@ -132,8 +132,8 @@ were the pending rows of the earlier run (``nothing fails under the pending
 row lohr_dof:slack: remove the row``). With those rows removed, ``signoff
 run`` on the same build printed ``SIGNOFF PASS lohr_dof: 29 passed; not
 applicable: lock, frozen, antenna, levels, faults``. Its drc check ran the
-deck on 111 of the die's 551 windows, as that check draws them. The own checks of that
-make run all pass except utilization (53.80% against the own window of
+deck on 111 of the die's 551 windows, as that check draws them. The own
+checks of that make run all pass except utilization (53.80% against the own window of
 53% +- 0.5), which is unchanged by the ECO and stays pending.
 
 What is left
