@@ -13,7 +13,9 @@ gets. The port behaviour itself is specified in the interface document
 Every figure below comes from run full-3-eco (the routed layout of full-3,
 commit acdfb4c, repaired and routed again by the timing ECO, with its Vt
 swaps, of commit 38e2b33) and its sign-off, except the pin order, which was read from the
-database of run full-2 (the same floorplan script and settings). The run
+database of run full-2 (the same floorplan script and settings). A ``make
+signoff`` from a clean clone of commit 678ee66 rebuilt that layout with the
+same figures and views (release 1.1). The run
 record (Timing ECO on the routed block) gives the sign-off result and what
 is still open.
 

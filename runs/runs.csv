@@ -16,3 +16,4 @@ full-3a,0d388da,global route (stopped),-76.0,-76.0,-30.2,not read,not routed,not
 full-3,acdfb4c,detailed route and whole sign-off,-0.9,-0.9,-8.4,0 at global route,0 (sign-off drc pass),9020 at synthesis,fitted clock estimate; TREADY cone by its register; tie cell per load; fill saturation; 7 router iterations to 0; ECO repair off; port skew 25.3 ps; 178 slew pins at SS
 full-3-eco-route,c271011,timing ECO route and whole sign-off,-6.8,-6.8,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,ECO on the routed full-3 with the SPEF read ahead of the constraints; 440 changed cells; every signal wire routed again (5 iterations to 0); 3 slew pins at SS; a second pass stopped with DRT-1231 and was left out
 full-3-eco,38e2b33,Vt swaps and whole sign-off,0.2,0.0,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,4 Vt swaps on the routed ECO (2 slew drivers and one hold buffer on s_axis_tuser); signoff run SIGNOFF PASS; own utilization window still missed
+full-3-eco-clean,678ee66,whole make signoff from a clean clone and release run,0.2,0.0,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,every stage rebuilt at 8 threads into an empty build folder; same figures as full-3-eco and byte-identical LEF and timing models; signoff run and --release SIGNOFF PASS; own utilization window still missed

@@ -11,7 +11,9 @@ the routed database of full-3 (a repair and a route of every wire, then Vt
 swaps that move no wire), the whole ``make signoff`` after each, and a second
 repair pass that was tried and left out. Everything ran with ``make`` at 8
 threads on the build of full-3, whose stages up to the route were kept, with
-the flow files of commit 38e2b33 (the route part is that of commit c271011).
+the flow files of commit 38e2b33 (the route part is that of commit c271011). A
+later ``make signoff`` from a clean clone of commit 678ee66 rebuilt every
+stage into an empty folder and gave the same figures (release 1.1).
 
 First pass
 ==========

@@ -13,11 +13,14 @@ took the RTL (frozen, with the fill's color saturation added after a failing
 model test) through the whole flow to GDS at commit acdfb4c. The timing ECO
 of commit 38e2b33 then repaired that routed block on its extracted
 parasitics, routed every signal wire again, and mended the last setup path
-and slew pins by Vt swaps that move no wire (run full-3-eco). On that layout
-`signoff run` printed "SIGNOFF PASS", and every own check passes except the
+and slew pins by Vt swaps that move no wire (run full-3-eco). One `make
+signoff` from a clean clone of commit 678ee66, into an empty build folder,
+rebuilt that layout with the same figures and printed "SIGNOFF PASS", as did
+`signoff run --release` on the same build. Every own check passes except the
 utilization window (53.80% against 53% +- 0.5 at the frozen outline), which
-stays in signoff/pending. The hand-off views in views/ come from this
-layout. Release 1.0 (runs/release_1.0.rst) came from full-3 before the ECO.
+stays in signoff/pending. Release 1.1 (runs/release_1.1.rst) is this layout,
+and the hand-off views in views/ come from it. Release 1.0
+(runs/release_1.0.rst) came from full-3 before the ECO.
 
 ![Final layout of run full-3-eco, cells coloured by unit](runs/full-3_eco_layout.png)
 
@@ -29,8 +32,8 @@ middle), and the compositor at the east end feeds the output pins.
 ## Targets and results
 
 Figures come from run full-3-eco (layout of full-3 at commit acdfb4c, timing
-ECO and sign-off configuration of commit 38e2b33) unless the row says
-otherwise.
+ECO and sign-off configuration of commit 38e2b33), as rebuilt by `make
+signoff` from a clean clone of commit 678ee66, unless the row says otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
