@@ -6,6 +6,9 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it and recomputing its budgets. Every finding below
 came with a failing case, was checked against the plan's own figures, and is
 fixed in the plan. The last column says what the cover has shown so far.
+Results that name run full-3-eco hold for release 1.1 as well, since the
+``make signoff`` from a clean clone of commit 678ee66 rebuilt that layout
+with the same figures.
 
 Plan review
 ===========
