@@ -42,7 +42,7 @@ FLOORPLAN_SETTINGS = $(FROZEN_CORE) $(CORE_MARGIN) $(MACRO_ORDER) $(MACRO_CHANNE
 GLOBAL_PLACE_SETTINGS = $(PORT_BUFFER) $(EDGE_REGISTER_REACH) $(PLACE_DENSITY) $(THREADS)
 PLACE_SETTINGS = $(MAX_REGISTER_FANOUT) $(DONT_USE) $(THREADS)
 
-$(STAMPS)/synth.md5: FORCE $(RTL_FILES) flow/synth.tcl
+$(STAMPS)/synth.md5: FORCE $(RTL_FILES) flow/synth.tcl flow/synth_generic.tcl
 	$(call hash_inputs,$(LIBRARY_SETTINGS))
 
 $(STAMPS)/floorplan.md5: FORCE $(OUT)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/lib.tcl $(SDC_FUNC)
@@ -74,6 +74,13 @@ $(STAMPS)/unit_area.md5: FORCE $(RTL_FILES) flow/unit_area.tcl
 
 $(REPORTS)/unit_area.txt: $(STAMPS)/unit_area.md5
 	$(call run_stage,1_unit_area,$(YOSYS) -c flow/unit_area.tcl)
+
+# Flops that constant, merge and unused-logic passes would remove: the target fails if there is any.
+.PHONY: register-list
+register-list:
+	@mkdir -p $(REPORTS)
+	$(YOSYS) -c flow/register_list.tcl > $(REPORTS)/register_list.log 2>&1; status=$$?; \
+	tail -n 3 $(REPORTS)/register_list.log; exit $$status
 
 # floorplan and scan targets on the placed block
 check: $(OUT)/3_place.odb

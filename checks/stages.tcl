@@ -20,7 +20,7 @@ exempt sequencer.p0 {u_sequencer.p0_pixel* p0_pixel* delay_req_wdata*} "delay li
 arithmetic level.s1 {u_level_select.s1_*}
 arithmetic level.s2 {u_level_select.s2_*}
 arithmetic level.s3 {u_level_select.s3_*}
-exempt level.s4 {u_level_select.out_* pixel_level* pixel_frac*} "only aligns the level and fraction with the weighting unit"
+exempt level.s4 {u_level_select.out_* u_level_select.aligned_* pixel_level* pixel_frac*} "only aligns the level and fraction with the weighting unit"
 
 # level 1 downsampler
 exempt down_l0.taps {u_pyramid.u_down_l0.pixel_1* u_pyramid.u_down_l0.pixel_2*} "delay line of the horizontal filter taps"
@@ -48,12 +48,12 @@ exempt delay.window {u_delay.win_* u_composite.in_pixel* u_composite.in_level* u
 exempt taps.window {u_pyramid.u_taps*.first_* u_pyramid.u_taps*.second_* u_pyramid.u_taps*.taps* taps1* taps2* taps3*} "window registers of the coarse levels"
 
 # compositing
-exempt composite.s1 {u_composite.s1_*} "pixel, level and fraction wait beside the horizontal bilinear pass"
+exempt composite.s1 {u_composite.s1_*} "pixel, level, fraction and the vertical phase weights wait beside the horizontal bilinear pass"
 arithmetic sample1.s1 {u_composite.u_sample1.*s1_*}
 arithmetic sample2.s1 {u_composite.u_sample2.*s1_*}
 arithmetic sample3.s1 {u_composite.u_sample3.*s1_*}
 arithmetic composite.s2 {u_composite.s2_* u_composite.u_sample*.out_sample*}
-arithmetic composite.s3 {u_composite.s3_*}
+arithmetic composite.s3 {u_composite.s3_* u_composite.g_fill_product*.s3_*}
 arithmetic composite.s4 {u_composite.s4_*}
 arithmetic composite.s5 {u_composite.s5_*}
 arithmetic composite.s6 {u_composite.s6_* u_composite.alpha*}

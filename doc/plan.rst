@@ -190,8 +190,11 @@ frac = ((v << 6) >> e) & 63                        0..63     6
 
 If e >= LEVELS-1 = 3, the result saturates at level 3 and fraction 0.
 Otherwise the level is e. So CoC = 2 (v = 3) gives level 1 with fraction 32,
-and every CoC of 7 or more gives (3, 0). The level and fraction (9 bits) travel
-with the pixel through the delay memory.
+and every CoC of 7 or more gives (3, 0). Below saturation v is at most 7, so
+the fraction is always 0, 16, 32 or 48 and the level at most 3. Level bits 1:0
+and fraction bits 5:4 therefore carry all of the result. They travel with the
+pixel through the delay memory, and the RTL holds no register for the other
+five bits, which are always zero.
 
 Pyramid
 -------
@@ -383,8 +386,10 @@ of the field or word:
 Word        Bits     Content
 ==========  =======  ==============================================
 delay       46:0     P_0 of the pixel
-delay       49:47    level
-delay       55:50    fraction
+delay       48:47    level bits 1:0
+delay       49       level bit 2, always 0
+delay       53:50    fraction bits 3:0, always 0
+delay       55:54    fraction bits 5:4
 delay       63:56    unused, written 0
 coarse      46:0     pixel of the even column 2w
 coarse      93:47    pixel of the odd column 2w+1
@@ -394,7 +399,9 @@ filter row  127:64   odd column, same order
 ==========  =======  ==============================================
 
 The delay rows describe one 64-bit field. The channels of a partial sum are
-at 15:0, 31:16, 47:32 and 63:48 of its half.
+at 15:0, 31:16, 47:32 and 63:48 of its half. The SRAM wrappers have no write
+register for a bit that is always zero (DATA_BITS), drive it as 0 and return
+0 for it on a read.
 
 Slot tables
 -----------

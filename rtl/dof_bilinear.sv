@@ -1,6 +1,7 @@
 // Bilinear sample of one pyramid level at the fixed phase of a full-resolution pixel.
 // The horizontal pass weights each tap pair by (2^LEVEL - p, p), the vertical pass
 // by (2^LEVEL - q, q), and the sum is truncated by 2 x LEVEL bits. Each pass takes one stage.
+// The vertical weights come registered from the compositor, which shares them between levels.
 // We form the horizontal pass as 2^LEVEL x left + p x (right - left), so the phase drives
 // the multiplier directly and the tap difference is formed while the phase fans out.
 module dof_bilinear
@@ -10,23 +11,14 @@ module dof_bilinear
 ) (
   input  logic                    clk,
   input  logic [LEVEL-1:0]        in_phase_x,
-  input  logic [LEVEL-1:0]        in_phase_y,
+  input  logic [LEVEL-1:0]        in_lower_weight,
+  input  logic [LEVEL:0]          in_upper_weight,
   input  logic [4*PIXEL_BITS-1:0] in_taps,
   output logic [PIXEL_BITS-1:0]   out_sample
 );
 
-  localparam int SPAN = 1 << LEVEL;
   localparam int ROW_BITS = 12 + LEVEL;
   localparam int SUM_BITS = 12 + 2 * LEVEL;
-
-  // vertical phase weights
-  logic [LEVEL:0] s1_lower_weight;
-  logic [LEVEL:0] s1_upper_weight;
-
-  always_ff @(posedge clk) begin
-    s1_lower_weight <= {1'b0, in_phase_y};
-    s1_upper_weight <= (LEVEL+1)'(SPAN) - {1'b0, in_phase_y};
-  end
 
   for (genvar ch = 0; ch < 4; ch++) begin : g_channel
     localparam int WIDTH = (ch == 3) ? 11 : 12;
@@ -66,7 +58,7 @@ module dof_bilinear
     logic [SUM_BITS-1:0] column_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign column_sum = SUM_BITS'(s1_upper_row) * SUM_BITS'(s1_upper_weight) + SUM_BITS'(s1_lower_row) * SUM_BITS'(s1_lower_weight);
+    assign column_sum = SUM_BITS'(s1_upper_row) * SUM_BITS'(in_upper_weight) + SUM_BITS'(s1_lower_row) * SUM_BITS'(in_lower_weight);
 
     always_ff @(posedge clk) begin
       out_sample[12*ch +: WIDTH] <= column_sum[2*LEVEL +: WIDTH];

@@ -47,6 +47,27 @@ module dof_composite
   assign out_first = first_pipe[COMPOSITE_STAGES];
   assign out_last = last_pipe[COMPOSITE_STAGES];
 
+  // stage 1: vertical phase weights
+  // Level k weighs its rows by (2^k - q, q), with q the low k bits of the row
+  // phase. The low k bits of 2^k - q are those of -q, and bit 0 of -q is q's
+  // own bit 0, so one set of registers serves all three samplers.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0] phase_negated;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] s1_phase_y;
+  logic [2:1] s1_phase_negated;
+  logic [3:1] s1_phase_zero;
+
+  assign phase_negated = 3'd0 - in_phase_y;
+
+  always_ff @(posedge clk) begin
+    s1_phase_y <= in_phase_y;
+    s1_phase_negated <= phase_negated[2:1];
+    s1_phase_zero[1] <= in_phase_y[0] == 1'b0;
+    s1_phase_zero[2] <= in_phase_y[1:0] == 2'd0;
+    s1_phase_zero[3] <= in_phase_y == 3'd0;
+  end
+
   // stages 1 and 2: bilinear samples
   logic [PIXEL_BITS-1:0] s2_sample1;
   logic [PIXEL_BITS-1:0] s2_sample2;
@@ -55,47 +76,61 @@ module dof_composite
   dof_bilinear #(
     .LEVEL(1)
   ) u_sample1 (
-    .clk       (clk),
-    .in_phase_x(in_phase_x[0]),
-    .in_phase_y(in_phase_y[0]),
-    .in_taps   (in_taps1),
-    .out_sample(s2_sample1)
+    .clk            (clk),
+    .in_phase_x     (in_phase_x[0]),
+    .in_lower_weight(s1_phase_y[0]),
+    .in_upper_weight({s1_phase_zero[1], s1_phase_y[0]}),
+    .in_taps        (in_taps1),
+    .out_sample     (s2_sample1)
   );
 
   dof_bilinear #(
     .LEVEL(2)
   ) u_sample2 (
-    .clk       (clk),
-    .in_phase_x(in_phase_x[1:0]),
-    .in_phase_y(in_phase_y[1:0]),
-    .in_taps   (in_taps2),
-    .out_sample(s2_sample2)
+    .clk            (clk),
+    .in_phase_x     (in_phase_x[1:0]),
+    .in_lower_weight(s1_phase_y[1:0]),
+    .in_upper_weight({s1_phase_zero[2], s1_phase_negated[1], s1_phase_y[0]}),
+    .in_taps        (in_taps2),
+    .out_sample     (s2_sample2)
   );
 
   dof_bilinear #(
     .LEVEL(3)
   ) u_sample3 (
-    .clk       (clk),
-    .in_phase_x(in_phase_x),
-    .in_phase_y(in_phase_y),
-    .in_taps   (in_taps3),
-    .out_sample(s2_sample3)
+    .clk            (clk),
+    .in_phase_x     (in_phase_x),
+    .in_lower_weight(s1_phase_y),
+    .in_upper_weight({s1_phase_zero[3], s1_phase_negated, s1_phase_y[0]}),
+    .in_taps        (in_taps3),
+    .out_sample     (s2_sample3)
   );
 
   logic [PIXEL_BITS-1:0] s1_pixel;
-  logic [2:0]            s1_level;
-  logic [5:0]            s1_frac;
+  logic [1:0]            s1_level;
+  logic [1:0]            s1_frac;
   logic [PIXEL_BITS-1:0] s2_pixel;
+  logic [10:1]           s2_uncovered_high;
   logic [10:0]           s2_uncovered;
-  logic [2:0]            s2_level;
-  logic [5:0]            s2_frac;
+  logic [1:0]            s2_level;
+  logic [1:0]            s2_frac;
+
+  // The window's level is at most 3 and its fraction a multiple of 16, so we
+  // carry level bits 1:0 and fraction bits 5:4 only. Bit 0 of 1024 - alpha is
+  // alpha's own bit 0, which the pixel register already holds.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0]           uncovered;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign uncovered = 11'd1024 - s1_pixel[46:36];
+  assign s2_uncovered = {s2_uncovered_high, s2_pixel[36]};
 
   always_ff @(posedge clk) begin
     s1_pixel <= in_pixel;
-    s1_level <= in_level;
-    s1_frac <= in_frac;
+    s1_level <= in_level[1:0];
+    s1_frac <= in_frac[5:4];
     s2_pixel <= s1_pixel;
-    s2_uncovered <= 11'd1024 - s1_pixel[46:36];
+    s2_uncovered_high <= uncovered[10:1];
     s2_level <= s1_level;
     s2_frac <= s1_frac;
   end
@@ -107,16 +142,24 @@ module dof_composite
   logic [PIXEL_BITS-1:0] s3_sample1;
   logic [PIXEL_BITS-1:0] s3_sample2;
   logic [PIXEL_BITS-1:0] s3_sample3;
-  logic [2:0]            s3_level;
-  logic [5:0]            s3_frac;
+  logic [1:0]            s3_level;
+  logic [1:0]            s3_frac;
 
+  // Alpha is 11 bits wide against 12 for color, so its products are a bit
+  // narrower and their top bits are zero.
   for (genvar ch = 0; ch < 4; ch++) begin : g_fill_product
     localparam int WIDTH = (ch == 3) ? 11 : 12;
 
+    logic [WIDTH+5:0] s3_fill_low_held;
+    logic [WIDTH+4:0] s3_fill_high_held;
+
     always_ff @(posedge clk) begin
-      s3_fill_low[ch] <= 18'(s2_sample1[12*ch +: WIDTH]) * 18'(s2_uncovered[5:0]);
-      s3_fill_high[ch] <= 17'(s2_sample1[12*ch +: WIDTH]) * 17'(s2_uncovered[10:6]);
+      s3_fill_low_held <= (WIDTH+6)'(s2_sample1[12*ch +: WIDTH]) * (WIDTH+6)'(s2_uncovered[5:0]);
+      s3_fill_high_held <= (WIDTH+5)'(s2_sample1[12*ch +: WIDTH]) * (WIDTH+5)'(s2_uncovered[10:6]);
     end
+
+    assign s3_fill_low[ch] = 18'(s3_fill_low_held);
+    assign s3_fill_high[ch] = 17'(s3_fill_high_held);
   end
 
   always_ff @(posedge clk) begin
@@ -134,7 +177,7 @@ module dof_composite
   logic [PIXEL_BITS-1:0] s4_sample2;
   logic [PIXEL_BITS-1:0] s4_sample3;
   logic [3:0]            s4_select;
-  logic [5:0]            s4_frac;
+  logic [1:0]            s4_frac;
 
   for (genvar ch = 0; ch < 4; ch++) begin : g_fill
     localparam int WIDTH = (ch == 3) ? 11 : 12;
@@ -154,17 +197,17 @@ module dof_composite
     s4_sample1 <= s3_sample1;
     s4_sample2 <= s3_sample2;
     s4_sample3 <= s3_sample3;
-    s4_select[0] <= s3_level == 3'd0;
-    s4_select[1] <= s3_level == 3'd1;
-    s4_select[2] <= s3_level == 3'd2;
-    s4_select[3] <= s3_level >= 3'd3;
+    s4_select[0] <= s3_level == 2'd0;
+    s4_select[1] <= s3_level == 2'd1;
+    s4_select[2] <= s3_level == 2'd2;
+    s4_select[3] <= s3_level == 2'd3;
     s4_frac <= s3_frac;
   end
 
   // stage 5: level mux and difference
   logic [12:0]        s5_base [4];
   logic signed [13:0] s5_difference [4];
-  logic [5:0]         s5_frac;
+  logic [1:0]         s5_frac;
 
   for (genvar ch = 0; ch < 4; ch++) begin : g_select
     localparam int WIDTH = (ch == 3) ? 11 : 12;
@@ -213,7 +256,7 @@ module dof_composite
     /* verilator lint_on UNUSEDSIGNAL */
 
     // The base enters the product sum scaled by 64, so the floor of the step is kept.
-    assign blend_sum = $signed({2'b00, s5_base[ch], 6'd0}) + $signed({1'b0, s5_frac}) * s5_difference[ch];
+    assign blend_sum = $signed({2'b00, s5_base[ch], 6'd0}) + $signed({1'b0, s5_frac, 4'd0}) * s5_difference[ch];
 
     always_ff @(posedge clk) begin
       s6_blend[ch] <= blend_sum[18:6];
@@ -222,6 +265,7 @@ module dof_composite
 
   // stage 7: leading-one normalization of alpha and seed lookup
   // Seed i is 2^20 / (1040 + 32 i), the reciprocal at the middle of its interval, rounded.
+  // Every seed lies between 512 and 1023, so its top bit is not stored.
   localparam logic [9:0] SEED [32] = '{
     10'd1008, 10'd978, 10'd950, 10'd923, 10'd898, 10'd874, 10'd851, 10'd830,
     10'd809,  10'd790, 10'd771, 10'd753, 10'd736, 10'd720, 10'd705, 10'd690,
@@ -247,14 +291,14 @@ module dof_composite
   assign normalized = alpha << (4'd10 - exponent);
 
   logic [10:0] s7_normalized;
-  logic [9:0]  s7_seed;
+  logic [8:0]  s7_seed;
   logic [3:0]  s7_exponent;
   logic        s7_empty;
   logic [12:0] s7_color [3];
 
   always_ff @(posedge clk) begin
     s7_normalized <= normalized;
-    s7_seed <= SEED[normalized[9:5]];
+    s7_seed <= SEED[normalized[9:5]][8:0];
     s7_exponent <= exponent;
     s7_empty <= alpha == 11'd0;
     s7_color <= s6_blend[0:2];
@@ -263,14 +307,14 @@ module dof_composite
   // stage 8: alpha times seed, in two halves
   logic [15:0] s8_estimate_low;
   logic [15:0] s8_estimate_high;
-  logic [9:0]  s8_seed;
+  logic [8:0]  s8_seed;
   logic [3:0]  s8_exponent;
   logic        s8_empty;
   logic [12:0] s8_color [3];
 
   always_ff @(posedge clk) begin
     s8_estimate_low <= 16'(s7_normalized) * 16'(s7_seed[4:0]);
-    s8_estimate_high <= 16'(s7_normalized) * 16'(s7_seed[9:5]);
+    s8_estimate_high <= 16'(s7_normalized) * 16'({1'b1, s7_seed[8:5]});
     s8_seed <= s7_seed;
     s8_exponent <= s7_exponent;
     s8_empty <= s7_empty;
@@ -287,7 +331,7 @@ module dof_composite
   assign correction = 12'd2048 - {1'b0, estimate[20:10]};
 
   logic [10:0] s9_correction;
-  logic [9:0]  s9_seed;
+  logic [8:0]  s9_seed;
   logic [3:0]  s9_exponent;
   logic        s9_empty;
   logic [12:0] s9_color [3];
@@ -305,7 +349,7 @@ module dof_composite
   logic [20:0] reciprocal_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign reciprocal_product = 21'(s9_seed) * 21'(s9_correction);
+  assign reciprocal_product = 21'({1'b1, s9_seed}) * 21'(s9_correction);
 
   logic [13:0] s10_reciprocal;
   logic [3:0]  s10_exponent;

@@ -44,8 +44,8 @@ module dof_delay
 
   // Level and fraction, aligned with the P0 bundle
   logic level_aligned_valid;
-  logic [2:0] level_aligned;
-  logic [5:0] frac_aligned;
+  logic [1:0] level_aligned;
+  logic [1:0] frac_aligned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,12 +56,17 @@ module dof_delay
   end
 
   always_ff @(posedge clk) begin
-    level_aligned <= pixel_level;
-    frac_aligned <= pixel_frac;
+    level_aligned <= pixel_level[1:0];
+    frac_aligned <= pixel_frac[5:4];
   end
 
   // Word assembly
-  logic [63:0] field;
+  // A 64-bit field is P0, level and fraction, with the level's top bit, the
+  // fraction's low four bits and the top byte always zero. We hold only the 51
+  // bits that carry data and put the zeros back when the word is written.
+  localparam int LANE_BITS = PIXEL_BITS + 4;
+
+  logic [LANE_BITS-1:0] lane_data;
   logic [6:0] core_col;
   logic [1:0] write_lane;
   logic [4:0] write_word;
@@ -69,9 +74,9 @@ module dof_delay
   logic write_now;
   logic [1:0] write_bank;
   logic [7:0] write_addr;
-  logic [63:0] lane_field [3];
+  logic [LANE_BITS-1:0] lane_held [3];
 
-  assign field = {8'd0, frac_aligned, level_aligned, p0_pixel};
+  assign lane_data = {frac_aligned, level_aligned, p0_pixel};
   assign core_col = p0_col[6:0] - 7'(APRON);
   assign write_lane = core_col[1:0];
   assign write_word = core_col[6:2];
@@ -82,11 +87,15 @@ module dof_delay
 
   always_ff @(posedge clk) begin
     if (write_slot & (write_lane != 2'd3)) begin
-      lane_field[write_lane] <= field;
+      lane_held[write_lane] <= lane_data;
     end
   end
 
-  assign bank_req_wdata = {field, lane_field[2], lane_field[1], lane_field[0]};
+  function automatic logic [63:0] lane_word(input logic [LANE_BITS-1:0] data);
+    return {8'd0, data[LANE_BITS-1 -: 2], 5'd0, data[PIXEL_BITS +: 2], data[PIXEL_BITS-1:0]};
+  endfunction
+
+  assign bank_req_wdata = {lane_word(lane_data), lane_word(lane_held[2]), lane_word(lane_held[1]), lane_word(lane_held[0])};
 
   // Read schedule
   // The address of pixel (x, y) goes to the bank at the edge of slot
@@ -138,18 +147,23 @@ module dof_delay
 
   // Window registers
   logic [255:0] read_word;
-  logic [55:0] read_field;
+  logic [63:0] read_field;
+  logic [1:0] win_level_held;
+  logic [1:0] win_frac_held;
 
   assign read_word = bank_rd_data[read_bank_stage[2]];
-  assign read_field = read_word[64*read_lane_stage[2] +: 56];
+  assign read_field = read_word[64*read_lane_stage[2] +: 64];
 
   always_ff @(posedge clk) begin
     if (read_valid[2]) begin
       win_pixel <= read_field[PIXEL_BITS-1:0];
-      win_level <= read_field[PIXEL_BITS+2:PIXEL_BITS];
-      win_frac <= read_field[PIXEL_BITS+8:PIXEL_BITS+3];
+      win_level_held <= read_field[PIXEL_BITS +: 2];
+      win_frac_held <= read_field[55:54];
     end
   end
+
+  assign win_level = {1'b0, win_level_held};
+  assign win_frac = {win_frac_held, 4'd0};
 
   // Ring occupancy checks
   // Words are written and last read in row-major order, so two counters of

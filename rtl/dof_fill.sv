@@ -91,21 +91,26 @@ module dof_fill
   assign second_right = second_row[PIXEL_BITS*(32'(pair_select)+1) +: PIXEL_BITS];
 
   // stage 1: up-sampling
-  logic [1:0][3:0][11:0] up;
-  logic [1:0][10:0] weight;
+  // The up-sampled pair is held in the pixel format, because an average of
+  // alpha values fits their 11 bits. The low bit of 1024 - alpha is the low
+  // bit of alpha, so weight keeps bits 10:1 and takes bit 0 from own_1.
+  logic [1:0][PIXEL_BITS-1:0] up;
+  logic [1:0][10:1] weight;
   logic [WORD_BITS-1:0] own_1;
 
   always_ff @(posedge clk) begin
+    logic [1:0][3:0][11:0] sample;
     for (int ch = 0; ch < 4; ch++) begin
       logic [12:0] pair_sum;
       logic [13:0] quad_sum;
       pair_sum = 13'(channel(first_left, ch)) + 13'(channel(second_left, ch));
       quad_sum = 14'(pair_sum) + 14'(channel(first_right, ch)) + 14'(channel(second_right, ch));
-      up[0][ch] <= pair_sum[12:1];
-      up[1][ch] <= 12'(quad_sum >> 2);
+      sample[0][ch] = pair_sum[12:1];
+      sample[1][ch] = 12'(quad_sum >> 2);
     end
     for (int px = 0; px < 2; px++) begin
-      weight[px] <= 11'd1024 - 11'(channel(own_word[PIXEL_BITS*px +: PIXEL_BITS], 3));
+      up[px] <= {sample[px][3][10:0], sample[px][2], sample[px][1], sample[px][0]};
+      weight[px] <= 10'((11'd1024 - 11'(channel(own_word[PIXEL_BITS*px +: PIXEL_BITS], 3))) >> 1);
     end
     own_1 <= own_word;
   end
@@ -119,10 +124,14 @@ module dof_fill
 
   always_ff @(posedge clk) begin
     for (int px = 0; px < 2; px++) begin
+      logic [10:0] factor;
+      factor = {weight[px], own_1[PIXEL_BITS*px + 36]};
       for (int ch = 0; ch < 4; ch++) begin
+        logic [11:0] value;
         logic [22:0] product;
-        product_low[px][ch] <= weight[px] * up[px][ch][5:0];
-        product_high[px][ch] <= weight[px] * up[px][ch][11:6];
+        value = channel(up[px], ch);
+        product_low[px][ch] <= factor * value[5:0];
+        product_high[px][ch] <= factor * value[11:6];
         product = 23'(product_low[px][ch]) + (23'(product_high[px][ch]) << 6);
         scaled[px][ch] <= 13'(product >> 10);
       end

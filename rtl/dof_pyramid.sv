@@ -55,9 +55,7 @@ module dof_pyramid
   localparam int F2_REGION = 51;
   localparam int F3_REGION = 102;
 
-  // Write sources
-  localparam logic [1:0] SOURCE_LEVEL0 = 2'd0;
-  localparam logic [1:0] SOURCE_COARSE = 2'd1;
+  // Write sources of the second coarse memory
   localparam logic [1:0] SOURCE_P2 = 2'd2;
   localparam logic [1:0] SOURCE_P3 = 2'd3;
   localparam logic [1:0] SOURCE_FILL = 2'd1;
@@ -83,6 +81,9 @@ module dof_pyramid
   // Row constants
   // Ring slots change once a row, so we take them two stages after the row
   // timeline. No coarse access falls on the first three slots of a row.
+  // A row base is the slot times the row length (33, 17 or 9 words), which for
+  // these slot counts is the slot index written twice, so only the slots are
+  // registered. The region start is added with the word offset.
   typedef struct packed {
     logic [2:0] p1_write;
     logic [2:0] p1_read;
@@ -108,8 +109,7 @@ module dof_pyramid
     logic [7:0] p3_write;
     logic [7:0] f3_first;
     logic [7:0] f3_second;
-    logic [7:0] p2_read;
-    logic [7:0] f2_write;
+    logic [7:0] fill_row;
     logic [7:0] f2_read;
     logic [7:0] l2_first;
     logic [7:0] l2_second;
@@ -121,18 +121,27 @@ module dof_pyramid
   } row_bases_t;
 
   typedef struct packed {
+    logic [2:0] p1_read;
+    logic [1:0] p2_write;
+    logic [1:0] p3_write;
+    logic [1:0] fill_row;
+    logic [1:0] f2_read;
+    logic [1:0] f1_write;
+  } spill_slots_t;
+
+  typedef struct packed {
     logic [7:0] p1_read;
     logic [7:0] p2_write;
     logic [7:0] p3_write;
-    logic [7:0] p2_read;
-    logic [7:0] f2_write;
+    logic [7:0] fill_row;
     logic [7:0] f2_read;
     logic [7:0] f1_write;
   } spill_bases_t;
 
   ring_slots_t slots_now;
   ring_slots_t slots_reg;
-  row_bases_t bases_now;
+  ring_slots_t slots_cur;
+  spill_slots_t slots_last;
   row_bases_t bases_cur;
   spill_bases_t bases_last;
 
@@ -160,44 +169,48 @@ module dof_pyramid
     slots_now.l1_second = 2'((y >> 1) + 13'd1);
   end
 
-  always_comb begin
-    bases_now.p1_write = 8'(33 * slots_reg.p1_write);
-    bases_now.p1_read = 8'(33 * slots_reg.p1_read);
-    bases_now.p2_write = 8'(P2_REGION + 17 * slots_reg.p2_write);
-    bases_now.p3_write = 8'(F3_REGION + 9 * slots_reg.p3_write);
-    bases_now.f3_first = 8'(F3_REGION + 9 * slots_reg.f3_first);
-    bases_now.f3_second = 8'(F3_REGION + 9 * slots_reg.f3_second);
-    bases_now.p2_read = 8'(P2_REGION + 17 * slots_reg.fill_row);
-    bases_now.f2_write = 8'(F2_REGION + 17 * slots_reg.fill_row);
-    bases_now.f2_read = 8'(F2_REGION + 17 * slots_reg.f2_read);
-    bases_now.l2_first = 8'(F2_REGION + 17 * slots_reg.l2_first);
-    bases_now.l2_second = 8'(F2_REGION + 17 * slots_reg.l2_second);
-    bases_now.l3_first = 8'(F3_REGION + 9 * slots_reg.l3_first);
-    bases_now.l3_second = 8'(F3_REGION + 9 * slots_reg.l3_second);
-    bases_now.f1_write = 8'(33 * slots_reg.f1_write);
-    bases_now.l1_first = 8'(33 * slots_reg.l1_first);
-    bases_now.l1_second = 8'(33 * slots_reg.l1_second);
-  end
-
   always_ff @(posedge clk) begin
     slots_reg <= slots_now;
-    bases_cur <= bases_now;
+    slots_cur <= slots_reg;
     if (tl_col == 8'd1) begin
-      bases_last.p1_read <= bases_cur.p1_read;
-      bases_last.p2_write <= bases_cur.p2_write;
-      bases_last.p3_write <= bases_cur.p3_write;
-      bases_last.p2_read <= bases_cur.p2_read;
-      bases_last.f2_write <= bases_cur.f2_write;
-      bases_last.f2_read <= bases_cur.f2_read;
-      bases_last.f1_write <= bases_cur.f1_write;
+      slots_last.p1_read <= slots_cur.p1_read;
+      slots_last.p2_write <= slots_cur.p2_write;
+      slots_last.p3_write <= slots_cur.p3_write;
+      slots_last.fill_row <= slots_cur.fill_row;
+      slots_last.f2_read <= slots_cur.f2_read;
+      slots_last.f1_write <= slots_cur.f1_write;
     end
+  end
+
+  always_comb begin
+    bases_cur.p1_write = 8'(33 * slots_cur.p1_write);
+    bases_cur.p1_read = 8'(33 * slots_cur.p1_read);
+    bases_cur.p2_write = 8'(17 * slots_cur.p2_write);
+    bases_cur.p3_write = 8'(9 * slots_cur.p3_write);
+    bases_cur.f3_first = 8'(9 * slots_cur.f3_first);
+    bases_cur.f3_second = 8'(9 * slots_cur.f3_second);
+    bases_cur.fill_row = 8'(17 * slots_cur.fill_row);
+    bases_cur.f2_read = 8'(17 * slots_cur.f2_read);
+    bases_cur.l2_first = 8'(17 * slots_cur.l2_first);
+    bases_cur.l2_second = 8'(17 * slots_cur.l2_second);
+    bases_cur.l3_first = 8'(9 * slots_cur.l3_first);
+    bases_cur.l3_second = 8'(9 * slots_cur.l3_second);
+    bases_cur.f1_write = 8'(33 * slots_cur.f1_write);
+    bases_cur.l1_first = 8'(33 * slots_cur.l1_first);
+    bases_cur.l1_second = 8'(33 * slots_cur.l1_second);
+    bases_last.p1_read = 8'(33 * slots_last.p1_read);
+    bases_last.p2_write = 8'(17 * slots_last.p2_write);
+    bases_last.p3_write = 8'(9 * slots_last.p3_write);
+    bases_last.fill_row = 8'(17 * slots_last.fill_row);
+    bases_last.f2_read = 8'(17 * slots_last.f2_read);
+    bases_last.f1_write = 8'(33 * slots_last.f1_write);
   end
 
   // Filter-row schedule
   logic next_fr_ce;
   logic next_fr_we;
   logic [7:0] next_fr_addr;
-  logic [1:0] next_fr_source;
+  logic next_fr_coarse;
   logic [12:0] next_fr_tag;
 
   always_comb begin
@@ -217,7 +230,7 @@ module dof_pyramid
     next_fr_ce = 1'b0;
     next_fr_we = 1'b0;
     next_fr_addr = '0;
-    next_fr_source = SOURCE_LEVEL0;
+    next_fr_coarse = 1'b0;
     next_fr_tag = '0;
     row = '0;
 
@@ -242,7 +255,7 @@ module dof_pyramid
       next_fr_ce = row_valid(write2) && row[0];
       next_fr_we = 1'b1;
       next_fr_addr = 8'd40 + write2[7:0];
-      next_fr_source = SOURCE_COARSE;
+      next_fr_coarse = 1'b1;
       next_fr_tag = row >> 1;
     end else if (hit(read3, 10)) begin
       row = pick_row(read3);
@@ -254,7 +267,7 @@ module dof_pyramid
       next_fr_ce = row_valid(write3) && row[1:0] == 2'd3;
       next_fr_we = 1'b1;
       next_fr_addr = 8'd60 + write3[7:0];
-      next_fr_source = SOURCE_COARSE;
+      next_fr_coarse = 1'b1;
       next_fr_tag = row >> 2;
     end
   end
@@ -402,30 +415,30 @@ module dof_pyramid
 
     if (hit_range(level2_first, 2, 18)) begin
       next_c2_ce = composite;
-      next_c2_addr = bases_cur.l2_first + level2_first[7:0] - 8'd2;
+      next_c2_addr = bases_cur.l2_first + level2_first[7:0] + 8'(F2_REGION - 2);
       next_c2_read = READ_LEVEL2;
       next_c2_tag = y >> 2;
     end else if (hit_range(level2_second, 2, 18)) begin
       next_c2_ce = composite && y[1:0] != 2'd0;
-      next_c2_addr = bases_cur.l2_second + level2_second[7:0] - 8'd2;
+      next_c2_addr = bases_cur.l2_second + level2_second[7:0] + 8'(F2_REGION - 2);
       next_c2_tag = (y >> 2) + 13'd1;
     end else if (hit(level3_first, 9)) begin
       next_c2_ce = composite;
-      next_c2_addr = bases_cur.l3_first + level3_first[7:0];
+      next_c2_addr = bases_cur.l3_first + level3_first[7:0] + 8'(F3_REGION);
       next_c2_read = READ_LEVEL3;
       next_c2_tag = y >> 3;
     end else if (hit(level3_second, 9)) begin
       next_c2_ce = composite && y[2:0] != 3'd0;
-      next_c2_addr = bases_cur.l3_second + level3_second[7:0];
+      next_c2_addr = bases_cur.l3_second + level3_second[7:0] + 8'(F3_REGION);
       next_c2_tag = (y >> 3) + 13'd1;
     end else if (hit(f3_first, 9)) begin
       next_c2_ce = tl_row[1:0] == 2'd0 && tl_row >= 13'd12;
-      next_c2_addr = bases_cur.f3_first + f3_first[7:0];
+      next_c2_addr = bases_cur.f3_first + f3_first[7:0] + 8'(F3_REGION);
       next_c2_read = READ_F3_FIRST;
       next_c2_tag = fill_row >> 1;
     end else if (hit(f3_second, 9)) begin
       next_c2_ce = tl_row[1:0] == 2'd0 && tl_row >= 13'd12 && fill_row[0];
-      next_c2_addr = bases_cur.f3_second + f3_second[7:0];
+      next_c2_addr = bases_cur.f3_second + f3_second[7:0] + 8'(F3_REGION);
       next_c2_read = READ_F3_SECOND;
       next_c2_tag = (fill_row + 13'd1) >> 1;
     // P3 writes share their phase with P2 reads and come first, in rows that have no fill.
@@ -433,33 +446,33 @@ module dof_pyramid
       row = p3_row;
       next_c2_ce = 1'b1;
       next_c2_we = 1'b1;
-      next_c2_addr = (p3_write[9] ? bases_last.p3_write : bases_cur.p3_write) + p3_write[7:0] - 8'd1;
+      next_c2_addr = (p3_write[9] ? bases_last.p3_write : bases_cur.p3_write) + p3_write[7:0] + 8'(F3_REGION - 1);
       next_c2_source = SOURCE_P3;
       next_c2_tag = row >> 3;
     end else if (hit_range(p2_read, 2, 18)) begin
       row = pick_row(p2_read);
       next_c2_ce = row_valid(p2_read) && row[1:0] == 2'd0 && row >= 13'd12;
-      next_c2_addr = (p2_read[9] ? bases_last.p2_read : bases_cur.p2_read) + p2_read[7:0] - 8'd2;
+      next_c2_addr = (p2_read[9] ? bases_last.fill_row : bases_cur.fill_row) + p2_read[7:0] + 8'(P2_REGION - 2);
       next_c2_read = READ_P2;
       next_c2_tag = (row - 13'd12) >> 2;
     end else if (hit_range(f2_read, 2, 18)) begin
       row = pick_row(f2_read);
       next_c2_ce = row_valid(f2_read) && !row[0] && row >= 13'd14;
-      next_c2_addr = (f2_read[9] ? bases_last.f2_read : bases_cur.f2_read) + f2_read[7:0] - 8'd2;
+      next_c2_addr = (f2_read[9] ? bases_last.f2_read : bases_cur.f2_read) + f2_read[7:0] + 8'(F2_REGION - 2);
       next_c2_read = READ_F2;
       next_c2_tag = (row - 13'd14) >> 2;
     end else if (hit_range(p2_write, 2, 18)) begin
       row = pick_row(p2_write);
       next_c2_ce = row_valid(p2_write) && row[1:0] == 2'd3;
       next_c2_we = 1'b1;
-      next_c2_addr = (p2_write[9] ? bases_last.p2_write : bases_cur.p2_write) + p2_write[7:0] - 8'd2;
+      next_c2_addr = (p2_write[9] ? bases_last.p2_write : bases_cur.p2_write) + p2_write[7:0] + 8'(P2_REGION - 2);
       next_c2_source = SOURCE_P2;
       next_c2_tag = row >> 2;
     end else if (hit_range(f2_write, 2, 18)) begin
       row = pick_row(f2_write);
       next_c2_ce = row_valid(f2_write) && row[1:0] == 2'd0 && row >= 13'd12;
       next_c2_we = 1'b1;
-      next_c2_addr = (f2_write[9] ? bases_last.f2_write : bases_cur.f2_write) + f2_write[7:0] - 8'd2;
+      next_c2_addr = (f2_write[9] ? bases_last.fill_row : bases_cur.fill_row) + f2_write[7:0] + 8'(F2_REGION - 2);
       next_c2_source = SOURCE_FILL;
       next_c2_tag = (row - 13'd12) >> 2;
     end
@@ -576,7 +589,7 @@ module dof_pyramid
   end
 
   // Request and step registers
-  logic [1:0] fr_source;
+  logic fr_coarse;
   logic [1:0] c2_source;
   logic [12:0] fr_tag;
   logic [12:0] c1_tag;
@@ -630,7 +643,7 @@ module dof_pyramid
   always_ff @(posedge clk) begin
     fr_req_we <= next_fr_we;
     fr_req_addr <= next_fr_addr;
-    fr_source <= next_fr_source;
+    fr_coarse <= next_fr_coarse;
     fr_tag <= next_fr_tag;
     c1_req_we <= next_c1_we;
     c1_req_addr <= next_c1_addr;
@@ -657,7 +670,11 @@ module dof_pyramid
   logic [2:0] c1_reading;
   logic [3:0][2:0] c2_reading;
   logic [3:0] c3_reading;
-  logic [127:0] stored_sum;
+  logic [1:0][62:0] stored_sum;
+  logic [127:0] stored_word;
+
+  // The top bit of each alpha lane is always written as zero, so it is not captured.
+  assign stored_word = {1'b0, stored_sum[1], 1'b0, stored_sum[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -672,7 +689,7 @@ module dof_pyramid
       c3_reading <= {c3_reading[2:0], c3_level1_read};
     end
     if (fr_reading[2]) begin
-      stored_sum <= fr_rd_data;
+      stored_sum <= {fr_rd_data[126:64], fr_rd_data[62:0]};
     end
   end
 
@@ -689,7 +706,7 @@ module dof_pyramid
   logic [WORD_BITS-1:0] p3_word;
   logic [WORD_BITS-1:0] fill_word;
 
-  assign fr_req_wdata = (fr_source == SOURCE_COARSE) ? coarse_write_word : l0_write_word;
+  assign fr_req_wdata = fr_coarse ? coarse_write_word : l0_write_word;
   assign c1_req_wdata = 128'(p1_word);
   assign c3_req_wdata = 128'(fill_word);
 
@@ -708,7 +725,7 @@ module dof_pyramid
     .in_pixel      (p0_pixel),
     .vertical_op   (l0_op),
     .vertical_mode (l0_mode),
-    .stored_sum    (stored_sum),
+    .stored_sum    (stored_word),
     .write_word    (l0_write_word),
     .p1_word       (p1_word)
   );
@@ -723,7 +740,7 @@ module dof_pyramid
     .vertical_op_l2   (l2_vertical),
     .vertical_op_l3   (l3_vertical),
     .vertical_mode    (coarse_mode),
-    .stored_sum       (stored_sum),
+    .stored_sum       (stored_word),
     .write_word       (coarse_write_word),
     .p2_word          (p2_word),
     .p3_word          (p3_word)
@@ -816,11 +833,15 @@ module dof_pyramid
     end
   end
 
-  // The bundle trails the timeline by P0_DELAY slots, and coarse words are
-  // written with zero padding above the two pixels.
+  // The bundle trails the timeline by P0_DELAY slots, coarse words are
+  // written with zero padding above the two pixels, and filter-row words with
+  // a zero top bit in each alpha lane.
   always_ff @(posedge clk) begin
     if (p0_valid && tl_valid && tl_col >= 8'(P0_DELAY)) begin
       assert (p0_row == tl_row && p0_col == tl_col - 8'(P0_DELAY));
+    end
+    if (fr_reading[2]) begin
+      assert (fr_rd_data[127] == 1'b0 && fr_rd_data[63] == 1'b0);
     end
     if (c1_reading[2]) begin
       assert (c1_rd_data[127:WORD_BITS] == '0);

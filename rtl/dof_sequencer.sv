@@ -25,6 +25,7 @@ module dof_sequencer
   input  logic abandon,
   input  logic [11:0] rows_m1,
   input  logic [4:0] stripe_index,
+  input  logic pixel_valid,
 
   input  logic weight_valid,
   input  logic [PIXEL_BITS-1:0] weight_pixel,
@@ -85,12 +86,14 @@ module dof_sequencer
 
   assign frame_row = tl_row <= {1'b0, rows_m1};
 
+  // The first stage's valid bit is the input edge copy's, which loads the same slot.
+  assign stage_valid[1] = pixel_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage_valid[STAGES:2] <= '0;
       p0_valid <= 1'b0;
     end else begin
-      stage_valid[1] <= tl_valid;
       for (int k = 2; k <= STAGES; k++) begin
         stage_valid[k] <= stage_valid[k-1] & ~abandon;
       end
@@ -135,10 +138,21 @@ module dof_sequencer
   end
 
   // Phases of column c = tl_col - 10 and row y = tl_row - 17
+  // Bit 0 of each phase is bit 0 of the slot's column or row (inverted for the
+  // row), which the delay line's first stage already holds.
+  logic [2:0] phase_y_sum;
+  logic [2:1] phase_x_high;
+  logic [2:1] phase_y_high;
+
+  assign phase_y_sum = tl_row[2:0] + 3'd7;
+
   always_ff @(posedge clk) begin
-    in_phase_x <= tl_col[2:0] + 3'd6;
-    in_phase_y <= tl_row[2:0] + 3'd7;
+    phase_x_high <= tl_col[2:1] + 2'd3;
+    phase_y_high <= phase_y_sum[2:1];
   end
+
+  assign in_phase_x = {phase_x_high, stage_col[1][0]};
+  assign in_phase_y = {phase_y_high, ~stage_row[1][0]};
 
   // Datapath clock enable
   // The gate stays open for a tail after the timeline ends so that the last

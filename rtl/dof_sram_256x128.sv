@@ -1,5 +1,7 @@
 // Single-port 128-bit SRAM with registered inputs and a read capture register
-module dof_sram_256x128 (
+module dof_sram_256x128 #(
+  parameter logic [127:0] DATA_BITS = '1
+) (
   input  logic clk,
   input  logic scan_en,
   input  logic req_ce,
@@ -21,7 +23,18 @@ module dof_sram_256x128 (
     macro_ce <= req_ce;
     macro_we <= req_we;
     macro_addr <= req_addr;
-    macro_wdata <= req_wdata;
+  end
+
+  // Bits outside DATA_BITS are always zero in the words that we write, so they
+  // get no register and are written and read as zero.
+  for (genvar i = 0; i < 128; i++) begin : g_write_bit
+    if (DATA_BITS[i]) begin : g_data
+      always_ff @(posedge clk) begin
+        macro_wdata[i] <= req_wdata[i];
+      end
+    end else begin : g_zero
+      assign macro_wdata[i] = 1'b0;
+    end
   end
 
   fakeram_256x128 u_macro (
@@ -51,8 +64,14 @@ module dof_sram_256x128 (
     .gated_clk (capture_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    rd_data <= macro_rdata;
+  for (genvar i = 0; i < 128; i++) begin : g_read_bit
+    if (DATA_BITS[i]) begin : g_data
+      always_ff @(posedge capture_clk) begin
+        rd_data[i] <= macro_rdata[i];
+      end
+    end else begin : g_zero
+      assign rd_data[i] = 1'b0;
+    end
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Single-port 256-bit SRAM with registered inputs and a read capture register
-module dof_sram_256x256 (
+module dof_sram_256x256 #(
+  parameter logic [255:0] DATA_BITS = '1
+) (
   input  logic clk,
   input  logic scan_en,
   input  logic req_ce,
@@ -28,9 +30,17 @@ module dof_sram_256x256 (
   // register beside the macro and idle banks see no toggling data. This is a
   // load enable and not a clock gate, because a gate near the clock root would
   // clock these registers well before the macro.
-  always_ff @(posedge clk) begin
-    if (req_ce && req_we) begin
-      macro_wdata <= req_wdata;
+  // Bits outside DATA_BITS are always zero in the words that we write, so they
+  // get no register and are written and read as zero.
+  for (genvar i = 0; i < 256; i++) begin : g_write_bit
+    if (DATA_BITS[i]) begin : g_data
+      always_ff @(posedge clk) begin
+        if (req_ce && req_we) begin
+          macro_wdata[i] <= req_wdata[i];
+        end
+      end
+    end else begin : g_zero
+      assign macro_wdata[i] = 1'b0;
     end
   end
 
@@ -61,8 +71,14 @@ module dof_sram_256x256 (
     .gated_clk (capture_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    rd_data <= macro_rdata;
+  for (genvar i = 0; i < 256; i++) begin : g_read_bit
+    if (DATA_BITS[i]) begin : g_data
+      always_ff @(posedge capture_clk) begin
+        rd_data[i] <= macro_rdata[i];
+      end
+    end else begin : g_zero
+      assign rd_data[i] = 1'b0;
+    end
   end
 
 endmodule

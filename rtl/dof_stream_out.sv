@@ -26,7 +26,9 @@ module dof_stream_out (
   end
 
   always_ff @(posedge clk) begin
-    m_axis_tdata <= {2'b00, in_data};
+    m_axis_tdata[29:0] <= in_data;
   end
+
+  assign m_axis_tdata[31:30] = 2'b00;
 
 endmodule

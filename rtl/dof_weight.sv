@@ -1,17 +1,16 @@
 // Input weighting: premultiplied color and alpha from coverage and inverse depth.
 // The weight curve is read at the depth's segment and interpolated by its low byte,
 // then scaled so that 255 becomes 256, and multiplied into coverage and color.
-// Each of the four stages holds one multiply.
+// Each of the four stages holds one multiply. The valid bit of these stages is the
+// level selector's, which has the same four stages.
 module dof_weight
   import dof_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  in_valid,
   input  logic [29:0]           in_color,
   input  logic [9:0]            in_coverage,
   input  logic [11:0]           in_depth,
   input  logic [127:0]          cfg_weight,
-  output logic                  out_valid,
   output logic [PIXEL_BITS-1:0] out_pixel
 );
 
@@ -33,7 +32,6 @@ module dof_weight
   end
 
   // stage 1: segment slope and coverage scale
-  logic              s1_valid;
   logic [7:0]        s1_low_entry;
   logic signed [8:0] s1_slope;
   logic [7:0]        s1_position;
@@ -41,7 +39,6 @@ module dof_weight
   logic [29:0]       s1_color;
 
   always_ff @(posedge clk) begin
-    s1_valid <= in_valid;
     s1_low_entry <= low_entry;
     s1_slope <= $signed({1'b0, high_entry}) - $signed({1'b0, low_entry});
     s1_position <= in_depth[7:0];
@@ -59,13 +56,11 @@ module dof_weight
   assign slope_product = s1_slope * $signed({1'b0, s1_position});
   assign weight = s1_low_entry + slope_product[15:8];
 
-  logic        s2_valid;
   logic [8:0]  s2_weight;
   logic [10:0] s2_coverage;
   logic [29:0] s2_color;
 
   always_ff @(posedge clk) begin
-    s2_valid <= s1_valid;
     s2_weight <= {1'b0, weight} + {8'd0, weight[7]};
     s2_coverage <= s1_coverage;
     s2_color <= s1_color;
@@ -78,12 +73,10 @@ module dof_weight
 
   assign alpha_product = s2_coverage * s2_weight;
 
-  logic        s3_valid;
   logic [10:0] s3_alpha;
   logic [29:0] s3_color;
 
   always_ff @(posedge clk) begin
-    s3_valid <= s2_valid;
     s3_alpha <= alpha_product[18:8];
     s3_color <= s2_color;
   end
@@ -100,7 +93,6 @@ module dof_weight
   end
 
   always_ff @(posedge clk) begin
-    out_valid <= s3_valid;
     out_pixel[46:36] <= s3_alpha;
   end
 

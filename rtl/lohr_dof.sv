@@ -131,7 +131,7 @@ module lohr_dof
   logic [11:0] shadow_focus;
   logic [11:0] shadow_gain;
   logic [127:0] shadow_weight;
-  logic weight_valid;
+  logic level_valid;
   logic [PIXEL_BITS-1:0] weight_pixel;
   logic flush;
   logic p0_valid;
@@ -163,7 +163,8 @@ module lohr_dof
     .abandon         (abandon),
     .rows_m1         (rows_m1),
     .stripe_index    (stripe_index),
-    .weight_valid    (weight_valid),
+    .pixel_valid     (pixel_valid),
+    .weight_valid    (level_valid),
     .weight_pixel    (weight_pixel),
     .flush           (flush),
     .p0_valid        (p0_valid),
@@ -190,18 +191,15 @@ module lohr_dof
   );
 
   // Input weighting and level selection
-  logic level_valid;
   logic [2:0] pixel_level;
   logic [5:0] pixel_frac;
 
   dof_weight u_weight (
     .clk         (datapath_clk),
-    .in_valid    (pixel_valid),
     .in_color    (pixel_color),
     .in_coverage (pixel_coverage),
     .in_depth    (pixel_depth),
     .cfg_weight  (shadow_weight),
-    .out_valid   (weight_valid),
     .out_pixel   (weight_pixel)
   );
 
@@ -217,6 +215,10 @@ module lohr_dof
   );
 
   // Full-resolution delay
+  // Each 64-bit lane of a delay word holds P0 in bits 46:0, level bits 1:0 in
+  // 48:47 and fraction bits 5:4 in 55:54. The other bits are always zero.
+  localparam logic [255:0] DELAY_DATA_BITS = {4{64'h00C1_FFFF_FFFF_FFFF}};
+
   logic [3:0] delay_req_ce;
   logic [3:0] delay_req_we;
   logic [3:0][7:0] delay_req_addr;
@@ -252,7 +254,9 @@ module lohr_dof
     .win_frac       (win_frac)
   );
 
-  dof_sram_256x256 u_delay_bank0 (
+  dof_sram_256x256 #(
+    .DATA_BITS (DELAY_DATA_BITS)
+  ) u_delay_bank0 (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (delay_req_ce[0]),
@@ -262,7 +266,9 @@ module lohr_dof
     .rd_data   (delay_rd_data[0])
   );
 
-  dof_sram_256x256 u_delay_bank1 (
+  dof_sram_256x256 #(
+    .DATA_BITS (DELAY_DATA_BITS)
+  ) u_delay_bank1 (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (delay_req_ce[1]),
@@ -272,7 +278,9 @@ module lohr_dof
     .rd_data   (delay_rd_data[1])
   );
 
-  dof_sram_256x256 u_delay_bank2 (
+  dof_sram_256x256 #(
+    .DATA_BITS (DELAY_DATA_BITS)
+  ) u_delay_bank2 (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (delay_req_ce[2]),
@@ -282,7 +290,9 @@ module lohr_dof
     .rd_data   (delay_rd_data[2])
   );
 
-  dof_sram_256x256 u_delay_bank3 (
+  dof_sram_256x256 #(
+    .DATA_BITS (DELAY_DATA_BITS)
+  ) u_delay_bank3 (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (delay_req_ce[3]),
@@ -293,6 +303,11 @@ module lohr_dof
   );
 
   // Pyramid, fill and coarse memories
+  // A coarse word holds two pixels of 47 bits in bits 93:0. A filter-row word
+  // holds two columns of partial sums, whose alpha sums never reach bit 15.
+  localparam logic [127:0] FILTER_DATA_BITS = 128'h7FFF_FFFF_FFFF_FFFF_7FFF_FFFF_FFFF_FFFF;
+  localparam logic [127:0] COARSE_DATA_BITS = 128'h0000_0000_3FFF_FFFF_FFFF_FFFF_FFFF_FFFF;
+
   logic fr_req_ce;
   logic fr_req_we;
   logic [7:0] fr_req_addr;
@@ -354,7 +369,9 @@ module lohr_dof
     .taps3        (taps3)
   );
 
-  dof_sram_256x128 u_filter_rows (
+  dof_sram_256x128 #(
+    .DATA_BITS (FILTER_DATA_BITS)
+  ) u_filter_rows (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (fr_req_ce),
@@ -364,7 +381,9 @@ module lohr_dof
     .rd_data   (fr_rd_data)
   );
 
-  dof_sram_256x128 u_coarse1 (
+  dof_sram_256x128 #(
+    .DATA_BITS (COARSE_DATA_BITS)
+  ) u_coarse1 (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (c1_req_ce),
@@ -374,7 +393,9 @@ module lohr_dof
     .rd_data   (c1_rd_data)
   );
 
-  dof_sram_256x128 u_coarse2 (
+  dof_sram_256x128 #(
+    .DATA_BITS (COARSE_DATA_BITS)
+  ) u_coarse2 (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (c2_req_ce),
@@ -384,7 +405,9 @@ module lohr_dof
     .rd_data   (c2_rd_data)
   );
 
-  dof_sram_256x128 u_coarse3 (
+  dof_sram_256x128 #(
+    .DATA_BITS (COARSE_DATA_BITS)
+  ) u_coarse3 (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .req_ce    (c3_req_ce),
