@@ -423,16 +423,19 @@ LEF      ``lohr_dof.lef``                                  ``write_abstract_lef`
                                                            database, with pins, M8 supply straps and
                                                            every used layer blocked
 Liberty  ``lohr_dof_ss.lib``, ``lohr_dof_ff.lib``          ``write_timing_model`` on the final
-                                                           database and that corner's SPEF, in a
-                                                           session that loads only that corner
+                                                           database and the SPEF, in a session that
+                                                           loads only that corner's libraries
 netlist  ``lohr_dof.v``                                    Verilog of the final database with the
                                                            scan chains, tap, fill and decap cells
                                                            left out
-SPEF     ``lohr_dof_slow.spef``, ``lohr_dof_fast.spef``    OpenROAD's extraction with the platform's
-                                                           rules
+SPEF     ``lohr_dof_nominal.spef``                         OpenROAD's extraction with the platform's
+                                                           rules, read at both corners
 SDC      ``lohr_dof_func.sdc``, ``lohr_dof_shift.sdc``     each mode's sign-off constraints, read on
                                                            the routed block at SS and FF and written
                                                            out resolved into ports and leaf pins
+report   ``lohr_dof_clock_to_output_ss.txt``,              earliest and latest clock-to-output of
+         ``lohr_dof_clock_to_output_ff.txt``               each output group, timed like the model
+                                                           of that corner (see Clock to output)
 =======  ================================================  ===========================================
 
 ``make views`` builds them all from the final database, and ``make final
@@ -442,8 +445,12 @@ the LEF and the two timing models into views/ of the checkout.
 
 Note the following about the views:
 
-* The platform's extraction rules hold one corner only, so the fast SPEF is
-  the slow one under its own name.
+* There is one SPEF, ``lohr_dof_nominal.spef``. The platform's extraction
+  rules carry a single model of the interconnect with no corner of its own,
+  and the platform uses it with the libraries of every corner. The SS and FF
+  timing models and both corners of each mode's SDC are therefore built on
+  this SPEF, and a chip that times the block flat must read it at SS and at
+  FF alike. Only the cells differ between the corners.
 * Each timing model is written in a session that loads only its own corner,
   because with both corners loaded the fast model would get the slow
   clock-to-output.
@@ -455,7 +462,7 @@ Note the following about the views:
   timing at chip level uses the netlist, the SPEF and the shift SDC.
 * The clock-to-output arcs are the latest path's only, so a hold check at
   the chip on the block's outputs reads the latest clock-to-output, not the
-  earliest.
+  earliest (see Clock to output).
 * The models carry combinational arcs from ``core_rst_n`` to
   ``s_axis_tready`` and from ``ctrl_rst_n`` to the three AXI4-Lite ready
   outputs, from the reset ANDs.
@@ -478,3 +485,41 @@ hold, s_axis_tvalid                         233.0                  167.8
 hold, s_axis_tlast                          256.0                  178.1
 hold, s_axis_tuser                          244.0                  175.6
 ==========================================  =====================  =====================
+
+
+Clock to output
+===============
+
+Each output of a timing model has one clock-to-output arc, from the latest
+path to that pin. The earliest path of a group can be much shorter, and the
+chip must allow for the difference in its hold check on the block's outputs,
+for example by taking the earliest figure below as the minimum
+clock-to-output. The figures come from the make view step ``make
+clock_to_output``, which writes ``lohr_dof_clock_to_output_ss.txt`` and
+``lohr_dof_clock_to_output_ff.txt`` into the views folder. Each is timed in
+a session of its own, with only its corner's libraries, on the final
+database and the SPEF, under the models' constraints (propagated clocks,
+``scan_en`` held at 0) and with 4 fF on every output. A figure runs from the
+clock's rising edge at its port to the output pin, and the earliest and
+latest are taken over the group's bits. ``s_axil_bresp`` and
+``s_axil_rresp`` are tied to OKAY, and bits 31:30 of ``m_axis_tdata`` are
+tied to zero, so they have no clock-to-output. The paths from
+the resets through the ready ANDs start at no clock and stay with the models'
+combinational arcs.
+
+Release 1.1 gives, in ps:
+
+========================================  ========  ====  ========  ========  ========  ========
+Outputs                                   Clock     Bits  SS early  SS late   FF early  FF late
+========================================  ========  ====  ========  ========  ========  ========
+``m_axis_tdata`` 29:0                     core_clk  30    457.1     523.2     280.7     311.0
+``m_axis_tvalid``, ``tlast``, ``tuser``   core_clk  3     509.7     550.0     301.7     328.3
+``s_axis_tready``                         core_clk  1     517.0     537.0     310.2     325.3
+``s_axil_*`` outputs                      ctrl_clk  37    501.8     580.6     289.4     327.8
+``scan_out``                              core_clk  16    469.1     594.7     284.7     359.8
+========================================  ========  ====  ========  ========  ========  ========
+
+The models index each arc by the whole load on the driver inside the block,
+and give that driver's own wire as the pin's capacitance, which a timer such
+as OpenSTA adds to the 4 fF. The arcs of the earlier table are read at 4 fF
+of whole load, so they lie a few ps below the latest figures here.

@@ -7,7 +7,10 @@ set reports $::env(REPORTS)
 set scratch $reports/register_list
 file mkdir $scratch
 
+# A pass that rebuilds a flop (opt_dff adding a reset, say) gives it a new cell name, so the names are taken from
+# the output wires again before every count.
 proc flop_names {} {
+    yosys rename -wire -suffix _reg {t:$_*DFF*}
     set file $::scratch/flops.txt
     tee -q -o $file select -list {t:$_*DFF*}
     set names {}
@@ -87,6 +90,10 @@ if {$now ne $start} {
     error "register list: the passes still removed flops after $round rounds"
 }
 
+if {[llength $rows] != [llength $kept] - [llength $now]} {
+    error "register list: [llength $rows] flops listed, but the count fell by [expr {[llength $kept] - [llength $now]}]"
+}
+
 set handle [open $reports/register_list.tsv w]
 puts $handle "round\tflop\treason\tremaining"
 foreach row $rows {
@@ -94,9 +101,30 @@ foreach row $rows {
 }
 close $handle
 
+# by RTL register: reason, the flop that stays for a copy, and the bits
+set groups [dict create]
+foreach row $rows {
+    lassign $row round name reason other
+    regexp {^(.*?)(\[([0-9]+)\])?_reg$} $name -> register - bit
+    regexp {^(.*?)(\[[0-9]+\])?_reg$} $other -> other_register
+    if {$other eq ""} {
+        set other_register ""
+    }
+    dict lappend groups [list $register $reason $other_register] $bit
+}
 set summary "flops after synthesis [llength $kept], after the ordinary passes [llength $now], removed [llength $rows]"
 set handle [open $reports/register_list.txt w]
-puts $handle $summary
+puts $handle "# written by flow/register_list.tcl\n$summary\n"
+puts $handle [format "%-50s %-9s %5s  %s" register reason flops "bits (remaining register)"]
+foreach key [lsort [dict keys $groups]] {
+    lassign $key register reason other_register
+    set bits [lsort -integer [lmap bit [dict get $groups $key] {expr {$bit eq "" ? -1 : $bit}}]]
+    set text [join [lmap bit $bits {expr {$bit < 0 ? "-" : $bit}}] " "]
+    if {$other_register ne ""} {
+        append text " ($other_register)"
+    }
+    puts $handle [format "%-50s %-9s %5d  %s" $register $reason [llength $bits] $text]
+}
 close $handle
 puts $summary
 if {[llength $rows] > 0} {
