@@ -29,6 +29,12 @@ proc worst {corner side} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
 
+# hold slack of one endpoint at one corner
+proc worst_hold {endpoint corner} {
+    set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to [get_pins $endpoint]] 0]
+    return [sta::time_sta_ui [$path_end slack]]
+}
+
 proc slew_pins {} {
     set file $::env(REPORTS)/5_5_eco_vt_slew.txt
     report_check_types -max_slew -violators -digits 1 > $file
@@ -64,12 +70,31 @@ proc faster_cell {inst} {
     return $stem$next
 }
 
+# The next slower flavour of a cell, or nothing.
+proc slower_cell {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem vt]} {
+        return ""
+    }
+    set next [expr {$vt eq "SL" ? "L" : "R"}]
+    # The scan flop of the floorplan is barred from synthesis, not from the layout.
+    if {"$stem$next" eq $::env(SCAN_FLOP)} {
+        return $stem$next
+    }
+    foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $stem$next]} {
+            return ""
+        }
+    }
+    return $stem$next
+}
+
 # A swap stays when it helps its own miss and leaves every hold check at least where it started (or 2 ps).
 set hold_floor_slow [expr {min([worst slow min], 2.0)}]
 set hold_floor_fast [expr {min([worst fast min], 2.0)}]
-proc try_swap {inst better} {
+proc try_swap {inst better {flavour faster_cell}} {
     set old [[$inst getMaster] getName]
-    set new [faster_cell $inst]
+    set new [$flavour $inst]
     if {$new eq ""} {
         return 0
     }
@@ -141,6 +166,45 @@ foreach entry $failing {
         while {[try_swap $inst $check]} {
             incr swapped
             set ::endpoint_slack [get_property [get_pins $endpoint] slack_max]
+        }
+    }
+}
+
+# hold: the cells on each path that misses hold, from its end back to its launching flop, to the next slower
+# flavour while the path's hold rises and setup at SS stays where it started or above 0. A new hold buffer
+# would need new routing, which a slower flavour does not.
+set ::setup_start [worst slow max]
+set missing {}
+foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 50 -slack_max 0] {
+        # database names, which keep the escapes of a register's brackets
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+                lappend cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+            }
+        }
+        lappend missing [list [get_full_name [$path_end pin]] $corner $cells]
+    }
+}
+foreach entry $missing {
+    lassign $entry endpoint corner cells
+    set ::hold_endpoint $endpoint
+    set ::hold_corner $corner
+    set ::endpoint_hold [worst_hold $endpoint $corner]
+    foreach name $cells {
+        if {$::endpoint_hold >= 0} {
+            break
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set check {expr {[worst_hold $::hold_endpoint $::hold_corner] > $::endpoint_hold \
+            && [worst slow max] >= min(0, $::setup_start) && [sta::max_slew_violation_count] <= $::slew_before}}
+        while {[try_swap $inst $check slower_cell]} {
+            incr swapped
+            set ::endpoint_hold [worst_hold $endpoint $corner]
         }
     }
 }
