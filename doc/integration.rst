@@ -165,9 +165,11 @@ A chip register that talks to the block must therefore be clocked that much
 later than the block's clock pin. The timing models are written with
 propagated clocks, so their arcs already include the insertion delay.
 
-The ctrl tree is meant to be balanced to the core tree. In full-3-eco it
-arrives 31.5 ps later at SS and 5.7 ps later at FF, against 12.5 ps and 0.5 ps
-on the clock-tree stage's wire estimate.
+The ctrl tree is meant to be balanced to the core tree. In full-3-eco, the
+layout of the views, the mean clock arrival at the ctrl registers is 30.0 ps
+later than at the core registers, read by the own clock-tree check at SS on
+the final database with its extraction (26.2 ps on the tree stage's wire
+estimate). In run full-4-vt it is 27.6 ps.
 
 In scan shift both clocks run at 5 ns (200 MHz) from the tester, through the
 clock controller, with their edges aligned at the pins.
@@ -503,11 +505,12 @@ database and the SPEF, under the models' constraints (propagated clocks,
 clock's rising edge at its port to the output pin, and the earliest and
 latest are taken over the group's bits. ``s_axil_bresp`` and
 ``s_axil_rresp`` are tied to OKAY, and bits 31:30 of ``m_axis_tdata`` are
-tied to zero, so they have no clock-to-output. The paths from
+always zero (constant outputs since commit 175c051), so the report leaves
+them out. The paths from
 the resets through the ready ANDs start at no clock and stay with the models'
 combinational arcs.
 
-Release 1.1 gives, in ps:
+Release 1.1 (run full-3-eco, the layout of the views) gives, in ps:
 
 ========================================  ========  ====  ========  ========  ========  ========
 Outputs                                   Clock     Bits  SS early  SS late   FF early  FF late

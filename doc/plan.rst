@@ -910,8 +910,8 @@ for each unit. It does show where the cells above 50,000 go:
   (see the run records). On the first RTL this alone moves the flat result from
   61,483 to 65,501 cells and from 8,421.8 to 9,008.8 um2, with 1,148 more
   flops. It is the largest step between the first and the frozen synthesis. The
-  11,749 flops of the frozen netlist take 3,426.0 um2, 38% of its area. Release
-  1.2 removes the cause instead (see Synthesis below).
+  11,749 flops of the frozen netlist take 3,426.0 um2, 38% of its area. Since
+  commit 175c051 the RTL removes the cause instead (see Synthesis below).
 * Multipliers. The compositor and the fill hold 32,640 cells, 46% of the block.
   For every pixel the compositor forms the S_0 fill products, the blend
   products, the two reciprocal products and the color products, most of them
@@ -954,16 +954,16 @@ don't-care values and runs no fsm pass, so that each register of the netlist
 has exactly one RTL partner for the netlist-to-RTL check. Until release 1.1
 this cost area, because the RTL held 502 flops that the ordinary passes would
 have removed: constant bits, copies of another register's bits, and bits
-that reach no output. Release 1.2 changes those registers in the RTL, so each
-holds only the bits that carry data (the list and its reasons are in the run
-record Area recovery). On that RTL ``make register-list`` runs the ordinary
+that reach no output. Commit 175c051 changes those registers in the RTL, so
+each holds only the bits that carry data (the list and its reasons are in the
+run record Area recovery). On that RTL ``make register-list`` runs the ordinary
 constant, merge and unused-logic passes one at a time until nothing changes,
 and they remove no flop, so the keep settings now cost nothing and give the
 check its one-for-one pairing. The target fails if a later change brings such
 a flop back.
 
 ==========================  ===========  ===========
-Synthesis (flat)            Release 1.1  Release 1.2
+Synthesis (flat)            Release 1.1  175c051
 ==========================  ===========  ===========
 flops                       11,749       11,043
 cells                       65,349       61,394

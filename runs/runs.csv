@@ -17,3 +17,5 @@ full-3,acdfb4c,detailed route and whole sign-off,-0.9,-0.9,-8.4,0 at global rout
 full-3-eco-route,c271011,timing ECO route and whole sign-off,-6.8,-6.8,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,ECO on the routed full-3 with the SPEF read ahead of the constraints; 440 changed cells; every signal wire routed again (5 iterations to 0); 3 slew pins at SS; a second pass stopped with DRT-1231 and was left out
 full-3-eco,38e2b33,Vt swaps and whole sign-off,0.2,0.0,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,4 Vt swaps on the routed ECO (2 slew drivers and one hold buffer on s_axis_tuser); signoff run SIGNOFF PASS; own utilization window still missed
 full-3-eco-clean,678ee66,whole make signoff from a clean clone and release run,0.2,0.0,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,every stage rebuilt at 8 threads into an empty build folder; same figures as full-3-eco and byte-identical LEF and timing models; signoff run and --release SIGNOFF PASS; own utilization window still missed
+full-4,175c051,whole make signoff from a clean clone,-14.7 at global route; 7.8 routed,-47.3 at global route,-6.2 routed at FF,0 at global route,0,8462 at synthesis,RTL with only informative register bits (11043 flops); starting utilization 52.57%; 2244 hold buffers; ECO route 0 violations; FF hold -8.1 ps on two delay write-data registers after the ECO
+full-4-vt,fbbcb91,Vt swaps for hold and whole sign-off,6.7,0.0,1.4,0 at global route,0 (sign-off drc pass),8462 at synthesis,4 Vt swaps to slower flavours mend FF hold; signoff fails rtl (94 u_fill.up registers through an unpaired clone) and rebuilt (views of release 1.1 kept); own clock-tree check 60.0 ps over 44.4
