@@ -264,6 +264,134 @@ foreach chain $chains {
 }
 close $branch_report
 
+# late subtrees
+# The tree builder underestimates its long wires into the north-east corner, where the delay banks' write
+# registers sit beside the last SRAM, and full-4 clocked them 48.5 ps after the core mean on this estimate and
+# 60.0 ps after it once extracted. The subtree above the latest register whose registers are all late is fed
+# from one tree level higher, which takes one buffer out of its path. A move stays only if the register farthest
+# from the mean, early or late, comes closer.
+proc tree_buffer_driving {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match delaybuf_* [$inst getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+proc register_deviations {} {
+    set registers {}
+    dict for {pin arrival} [core_clock_arrivals] {
+        if {![[[$pin getInst] getMaster] isBlock]} {
+            dict set registers $pin $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+    set deviations {}
+    dict for {pin arrival} $registers {
+        dict set deviations $pin [expr {$arrival - $mean}]
+    }
+    return $deviations
+}
+
+proc worst_deviation {deviations} {
+    set worst 0.0
+    foreach value [dict values $deviations] {
+        set worst [expr {max($worst, abs($value))}]
+    }
+    return $worst
+}
+
+set subtree_report [open $reports/4_cts_subtrees.txt w]
+set deviations [register_deviations]
+puts $subtree_report [format "worst register %.1f ps from the core mean" [worst_deviation $deviations]]
+set tried {}
+set moved 0
+while {$moved < $::env(CTS_SUBTREE_MAX_MOVES)} {
+    set latest ""
+    set latest_value $::env(CTS_REGISTER_TOLERANCE)
+    dict for {pin value} $deviations {
+        if {$value > $latest_value && [[[$pin getNet] getFirstOutput] getInst] ni $tried} {
+            set latest $pin
+            set latest_value $value
+        }
+    }
+    if {$latest eq ""} {
+        break
+    }
+
+    # highest buffer above that register with no early register below it
+    set chosen ""
+    set buffer [tree_buffer_driving [$latest getNet]]
+    while {$buffer ne ""} {
+        set parent [tree_buffer_driving [[$buffer findITerm A] getNet]]
+        if {$parent eq ""} {
+            break
+        }
+        set earliest ""
+        foreach pin [clock_pins_below [[$buffer findITerm Y] getNet]] {
+            if {[dict exists $deviations $pin] && ($earliest eq "" || [dict get $deviations $pin] < $earliest)} {
+                set earliest [dict get $deviations $pin]
+            }
+        }
+        if {$earliest eq "" || $earliest <= 0} {
+            break
+        }
+        if {$buffer ni $tried} {
+            set chosen $buffer
+            set chosen_parent $parent
+        }
+        set buffer $parent
+    }
+    if {$chosen eq ""} {
+        lappend tried [[[$latest getNet] getFirstOutput] getInst]
+        continue
+    }
+    lappend tried $chosen
+
+    set before [worst_deviation $deviations]
+    set old_net [[$chosen findITerm A] getNet]
+    set new_net [[$chosen_parent findITerm A] getNet]
+    [$chosen findITerm A] disconnect
+    [$chosen findITerm A] connect $new_net
+    estimate_parasitics -placement
+    set trial [register_deviations]
+    set after [worst_deviation $trial]
+    if {$after >= $before} {
+        puts $subtree_report [format "%s stays on %s: worst %.1f ps would become %.1f" [$chosen getName] \
+            [$old_net getName] $before $after]
+        [$chosen findITerm A] disconnect
+        [$chosen findITerm A] connect $old_net
+        estimate_parasitics -placement
+        continue
+    }
+    puts $subtree_report [format "%s moved to %s: worst %.1f ps, now %.1f" [$chosen getName] [$new_net getName] \
+        $before $after]
+    set deviations $trial
+    incr moved
+
+    # a parent left without loads goes
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {!$loads} {
+        puts $subtree_report "[$chosen_parent getName] drives nothing now and is removed"
+        odb::dbInst_destroy $chosen_parent
+        odb::dbNet_destroy $old_net
+        estimate_parasitics -placement
+        set deviations [register_deviations]
+    }
+}
+puts $subtree_report [format "%d subtrees moved, worst register %.1f ps from the core mean" $moved \
+    [worst_deviation $deviations]]
+close $subtree_report
+
 set core_latency [mean_clock_arrival core_clk slow]
 set ctrl_latency [mean_clock_arrival ctrl_clk slow]
 puts [format "mean arrival before balance: core_clk %.1f ps, ctrl_clk %.1f ps" $core_latency $ctrl_latency]

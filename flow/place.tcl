@@ -60,9 +60,9 @@ foreach entry $edge_registers {
 }
 
 # The register-by-register check against the RTL pairs the copies of every other register, but leaves those of
-# these two mode registers unpaired, and every register that reads them then differs. Their fanout is buffered
-# by repair_design instead.
-foreach name {u_pyramid.coarse_mode[1]_reg u_pyramid.l0_mode[1]_reg} {
+# these three pyramid step registers unpaired, and every register that reads them then differs. Each is a
+# two-bit code with one value that never occurs. Their fanout is buffered by repair_design instead.
+foreach name {u_pyramid.coarse_mode[1]_reg u_pyramid.l0_mode[1]_reg u_pyramid.fill_pair[0]_reg} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
         error "no register $name to keep out of cloning"
