@@ -125,7 +125,11 @@ proc pin_slew {name} {
 foreach name [slew_pins] {
     set net [get_nets -of_objects [get_pins $name]]
     set driver [get_pins -of_objects $net -filter "direction == output"]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    # A net that a port drives has no driving cell to swap.
+    if {![llength $driver]} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set ::slew_pin $name
     set ::slew_now [pin_slew $name]
     while {[try_swap $inst {expr {[pin_slew $::slew_pin] < $::slew_now && [worst slow max] >= min(0, $::setup_start)}}]} {
@@ -137,13 +141,14 @@ foreach name [slew_pins] {
 # setup: the cells on each path within the margin at SS, from its start
 set ::slew_before [sta::max_slew_violation_count]
 set margin $::env(ECO_VT_SETUP_MARGIN)
-# Paths are read out before any swap, because a swap invalidates them. The clock trees are left alone.
+# Paths are read out before any swap, because a swap invalidates them. Cells go by their database names, which
+# keep the escapes of a register's brackets. The clock trees are left alone.
 set failing {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 -slack_max $margin] {
     set cells {}
     foreach pin [lreverse [[$path_end path] pins]] {
         if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
-            lappend cells [get_full_name [get_cells -of_objects $pin]]
+            lappend cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
         }
     }
     lappend failing [list [get_full_name [$path_end pin]] $cells]
