@@ -62,6 +62,10 @@ proc faster_cell {inst} {
         return ""
     }
     set next [expr {$vt eq "R" ? "L" : "SL"}]
+    # Scan flops are barred from synthesis and repair, not from a change of flavour in the layout.
+    if {[string match SDFH* $stem]} {
+        return $stem$next
+    }
     foreach pattern $::env(DONT_USE) {
         if {[string match $pattern $stem$next]} {
             return ""
