@@ -10,14 +10,14 @@ the band below them. These notes give what the chip must provide and what it
 gets. The port behaviour itself is specified in the interface document
 (Lohr-DOF interface).
 
-Every figure below comes from run full-3-eco (the routed layout of full-3,
-commit acdfb4c, repaired and routed again by the timing ECO, with its Vt
-swaps, of commit 38e2b33) and its sign-off, except the pin order, which was read from the
-database of run full-2 (the same floorplan script and settings). A ``make
-signoff`` from a clean clone of commit 678ee66 rebuilt that layout with the
-same figures and views (release 1.1). The run
-record (Timing ECO on the routed block) gives the sign-off result and what
-is still open.
+The timing-model arcs of the stream ports and the clock-to-output table come
+from release 1.2, the layout of run full-5 (runs/release_1.2.rst), whose
+views are committed. Every other figure below comes from run full-3-eco (the
+routed layout of full-3, commit acdfb4c, repaired and routed again by the
+timing ECO, with its Vt swaps, of commit 38e2b33) and its sign-off, which was
+release 1.1, except the pin order, which was read from the database of run
+full-2 (the same floorplan script and settings). Those figures were not read
+again on full-5. The floorplan, pins and budgets did not change.
 
 
 Pins
@@ -471,22 +471,21 @@ Note the following about the views:
 * The SDC of each mode refers its port budgets to the register pins nearest
   the mean clock arrival at SS and at FF alike.
 
-The timing models of run full-3-eco give these stream-port arcs, in ps and with
-4 fF on the outputs:
+The timing models of release 1.2 (run full-5) give these stream-port arcs,
+in ps and with 4 fF on the outputs (``flow/view_figures.py``):
 
-==========================================  =====================  =====================
-Arc                                         SS                     FF
-==========================================  =====================  =====================
-setup, s_axis_tdata (worst of 52 bits)      -182.0                 -146.0
-setup, s_axis_tvalid                        -156.2                 -127.0
-clock to output, s_axis_tready              534.4                  323.6
-clock to output, m_axis_tdata (worst of     508.7                  305.3
-32 bits)
-hold, s_axis_tdata (worst of 52 bits)       251.1                  183.2
-hold, s_axis_tvalid                         233.0                  167.8
-hold, s_axis_tlast                          256.0                  178.1
-hold, s_axis_tuser                          244.0                  175.6
-==========================================  =====================  =====================
+========================================================  =======  =======
+Figure (ps)                                                    SS       FF
+========================================================  =======  =======
+setup, s_axis_tdata (worst of 52 bits)                     -156.9   -138.0
+setup, s_axis_tvalid                                       -180.2   -146.2
+clock to output, s_axis_tready at 4 fF                      544.6    332.9
+clock to output, m_axis_tdata (worst of 30 bits) at 4 fF    571.0    334.5
+hold, s_axis_tdata (worst of 52 bits)                       242.3    182.0
+hold, s_axis_tvalid                                         246.2    180.4
+hold, s_axis_tlast                                          226.4    171.2
+hold, s_axis_tuser                                          246.6    178.2
+========================================================  =======  =======
 
 
 Clock to output
@@ -510,16 +509,16 @@ them out. The paths from
 the resets through the ready ANDs start at no clock and stay with the models'
 combinational arcs.
 
-Release 1.1 (run full-3-eco, the layout of the views) gives, in ps:
+Release 1.2 (run full-5, the layout of the views) gives, in ps:
 
 ========================================  ========  ====  ========  ========  ========  ========
 Outputs                                   Clock     Bits  SS early  SS late   FF early  FF late
 ========================================  ========  ====  ========  ========  ========  ========
-``m_axis_tdata`` 29:0                     core_clk  30    457.1     523.2     280.7     311.0
-``m_axis_tvalid``, ``tlast``, ``tuser``   core_clk  3     509.7     550.0     301.7     328.3
-``s_axis_tready``                         core_clk  1     517.0     537.0     310.2     325.3
-``s_axil_*`` outputs                      ctrl_clk  37    501.8     580.6     289.4     327.8
-``scan_out``                              core_clk  16    469.1     594.7     284.7     359.8
+``m_axis_tdata`` 29:0                     core_clk  30    438.8     574.4     273.6     336.2
+``m_axis_tvalid``, ``tlast``, ``tuser``   core_clk  3     456.5     479.5     285.6     295.0
+``s_axis_tready``                         core_clk  1     515.8     547.3     318.3     334.8
+``s_axil_*`` outputs                      ctrl_clk  37    471.3     552.0     271.9     311.8
+``scan_out``                              core_clk  16    478.8     667.9     294.2     444.1
 ========================================  ========  ====  ========  ========  ========  ========
 
 The models index each arc by the whole load on the driver inside the block,

@@ -579,6 +579,12 @@ and capture registers, the window registers, and the stream edge and copy
 registers. The level and fraction registers are cloned by the flow from placed
 timing until no datapath register drives more than 24 sinks.
 
+Three pyramid step registers are not cloned: bit 1 of ``l0_mode`` and
+``coarse_mode`` and bit 0 of ``fill_pair``. Each is a two-bit code with one
+value that never occurs. The netlist-to-RTL check gives their copies no
+partner, and every register that reads a copy then fails, so their loads are
+buffered by the electrical repair instead.
+
 
 Ports and budgets
 =================
@@ -721,6 +727,17 @@ delay chains were sized against a core tree that routing made faster. After
 the tree each chain of delay buffers loses or gains a buffer until the mean
 arrival of its registers is within half a buffer of the other core
 registers'.
+
+The tree builder's own delay model misses the long wires into the north-east
+corner, where the delay banks' write registers sit beside the last SRAM. In
+full-4 those registers came out 48.5 ps after the core mean on the estimate
+and 60.0 ps after it once extracted, against the 44.4 ps of the check. So the
+tree stage then looks for the latest register, finds the highest buffer above
+it whose registers are all later than the mean, and feeds that buffer from
+the net one level up, which takes one buffer out of their path. A move is
+kept only if the register farthest from the mean, early or late, comes
+closer, and the stage stops once every register is within 25 ps on the
+estimate. The step is reported in 4_cts_subtrees.txt.
 
 Timing ECO
 ----------

@@ -8,7 +8,8 @@ import tomllib
 
 # Input TDATA bits 63:52 are ignored by the stream format, so they have no arcs.
 STREAM_DATA_BITS = 52
-OUTPUT_DATA_BITS = 32
+# Output TDATA bits 31:30 are tied to zero, so they have no clock arc either.
+OUTPUT_DATA_BITS = 30
 CLOCK = "core_clk"
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[^\s(){}:;,"]+|[(){}:;,]')

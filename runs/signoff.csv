@@ -2,16 +2,16 @@ name,figure,value
 lohr_dof,bench_cycles,36654
 lohr_dof,bench_row_cycles,160
 lohr_dof,bench_stripe_overhead_cycles,2880
-lohr_dof,cell_area_um2,11159.6
+lohr_dof,cell_area_um2,10521.8
 lohr_dof,core_area_um2,49565.1
 lohr_dof,die_area_um2,51560.6
 lohr_dof,excepted_endpoints,0
 lohr_dof,exceptions,1
-lohr_dof,hold_slack_ns,0.000139
+lohr_dof,hold_slack_ns,0.003592
 lohr_dof,period_ns,0.888889
-lohr_dof,power_mw,79.03
-lohr_dof,setup_slack_ns,0.000225
-lohr_dof,synth_cells,65341
-lohr_dof,timed_endpoints,64393
+lohr_dof,power_mw,77.4718
+lohr_dof,setup_slack_ns,0.012249
+lohr_dof,synth_cells,61386
+lohr_dof,timed_endpoints,60352
 lohr_dof,uhd_frame_cycles,1.04544e+07
-lohr_dof,wire_length_um,624541
+lohr_dof,wire_length_um,571452

@@ -10,12 +10,28 @@ MACRO lohr_dof
   FOREIGN lohr_dof 0 0 ;
   CLASS BLOCK ;
   SIZE 285.876 BY 180.36 ;
+  PIN m_axis_tdata[30]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  285.792 91.824 285.876 91.848 ;
+    END
+  END m_axis_tdata[30]
+  PIN m_axis_tdata[31]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  285.792 91.92 285.876 91.944 ;
+    END
+  END m_axis_tdata[31]
   PIN s_axil_bresp[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.408 0 135.432 0.084 ;
+        RECT  33.84 0 33.864 0.084 ;
     END
   END s_axil_bresp[0]
   PIN s_axil_bresp[1]
@@ -23,7 +39,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.896 0 142.92 0.084 ;
+        RECT  33.936 0 33.96 0.084 ;
     END
   END s_axil_bresp[1]
   PIN s_axil_rresp[0]
@@ -31,7 +47,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.8 0 142.824 0.084 ;
+        RECT  34.032 0 34.056 0.084 ;
     END
   END s_axil_rresp[0]
   PIN s_axil_rresp[1]
@@ -39,7 +55,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.776 0 145.8 0.084 ;
+        RECT  34.128 0 34.152 0.084 ;
     END
   END s_axil_rresp[1]
   PIN scan_out[0]
@@ -47,7 +63,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.704 0 142.728 0.084 ;
+        RECT  34.224 0 34.248 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -55,7 +71,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.608 0 142.632 0.084 ;
+        RECT  34.32 0 34.344 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -63,7 +79,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.512 0 142.536 0.084 ;
+        RECT  34.416 0 34.44 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -71,7 +87,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.088 0 143.112 0.084 ;
+        RECT  34.512 0 34.536 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -79,7 +95,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.872 0 145.896 0.084 ;
+        RECT  34.608 0 34.632 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -87,7 +103,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.32 0 142.344 0.084 ;
+        RECT  34.704 0 34.728 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -95,7 +111,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.952 0 143.976 0.084 ;
+        RECT  34.8 0 34.824 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -103,7 +119,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.184 0 143.208 0.084 ;
+        RECT  34.896 0 34.92 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -111,7 +127,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.128 0 142.152 0.084 ;
+        RECT  34.992 0 35.016 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -119,7 +135,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.968 0 145.992 0.084 ;
+        RECT  35.088 0 35.112 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -127,7 +143,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.936 0 141.96 0.084 ;
+        RECT  35.184 0 35.208 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -135,7 +151,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.28 0 143.304 0.084 ;
+        RECT  35.28 0 35.304 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -143,7 +159,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.84 0 141.864 0.084 ;
+        RECT  35.376 0 35.4 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -151,7 +167,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.744 0 141.768 0.084 ;
+        RECT  35.472 0 35.496 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -159,7 +175,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.064 0 146.088 0.084 ;
+        RECT  35.568 0 35.592 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -167,7 +183,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.376 0 143.4 0.084 ;
+        RECT  35.664 0 35.688 0.084 ;
     END
   END scan_out[9]
   PIN core_clk
@@ -175,7 +191,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.84 0 33.864 0.084 ;
+        RECT  35.76 0 35.784 0.084 ;
     END
   END core_clk
   PIN core_rst_n
@@ -191,7 +207,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.552 0 141.576 0.084 ;
+        RECT  137.328 0 137.352 0.084 ;
     END
   END ctrl_clk
   PIN ctrl_rst_n
@@ -199,7 +215,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.456 0 141.48 0.084 ;
+        RECT  142.896 0 142.92 0.084 ;
     END
   END ctrl_rst_n
   PIN m_axis_tdata[0]
@@ -207,7 +223,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 91.824 285.876 91.848 ;
+        RECT  285.792 91.728 285.876 91.752 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -215,7 +231,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 90.192 285.876 90.216 ;
+        RECT  285.792 90.96 285.876 90.984 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
@@ -231,7 +247,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 91.056 285.876 91.08 ;
+        RECT  285.792 90 285.876 90.024 ;
     END
   END m_axis_tdata[12]
   PIN m_axis_tdata[13]
@@ -239,7 +255,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 90.48 285.876 90.504 ;
+        RECT  285.792 90.192 285.876 90.216 ;
     END
   END m_axis_tdata[13]
   PIN m_axis_tdata[14]
@@ -255,7 +271,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 90 285.876 90.024 ;
+        RECT  285.792 91.056 285.876 91.08 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
@@ -263,7 +279,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 89.904 285.876 89.928 ;
+        RECT  285.792 89.712 285.876 89.736 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
@@ -271,7 +287,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 91.152 285.876 91.176 ;
+        RECT  285.792 89.616 285.876 89.64 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -279,7 +295,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 91.536 285.876 91.56 ;
+        RECT  285.792 91.44 285.876 91.464 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
@@ -295,7 +311,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 89.424 285.876 89.448 ;
+        RECT  285.792 91.152 285.876 91.176 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -311,7 +327,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 91.248 285.876 91.272 ;
+        RECT  285.792 90.48 285.876 90.504 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -351,7 +367,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 88.944 285.876 88.968 ;
+        RECT  285.792 91.248 285.876 91.272 ;
     END
   END m_axis_tdata[26]
   PIN m_axis_tdata[27]
@@ -359,7 +375,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 88.848 285.876 88.872 ;
+        RECT  285.792 91.632 285.876 91.656 ;
     END
   END m_axis_tdata[27]
   PIN m_axis_tdata[28]
@@ -367,7 +383,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 89.616 285.876 89.64 ;
+        RECT  285.792 89.808 285.876 89.832 ;
     END
   END m_axis_tdata[28]
   PIN m_axis_tdata[29]
@@ -383,31 +399,15 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 88.752 285.876 88.776 ;
+        RECT  285.792 88.944 285.876 88.968 ;
     END
   END m_axis_tdata[2]
-  PIN m_axis_tdata[30]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M4 ;
-        RECT  285.792 91.344 285.876 91.368 ;
-    END
-  END m_axis_tdata[30]
-  PIN m_axis_tdata[31]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M4 ;
-        RECT  285.792 91.728 285.876 91.752 ;
-    END
-  END m_axis_tdata[31]
   PIN m_axis_tdata[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 90.768 285.876 90.792 ;
+        RECT  285.792 91.536 285.876 91.56 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[4]
@@ -415,7 +415,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 88.656 285.876 88.68 ;
+        RECT  285.792 90.864 285.876 90.888 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[5]
@@ -423,7 +423,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 90.384 285.876 90.408 ;
+        RECT  285.792 90.768 285.876 90.792 ;
     END
   END m_axis_tdata[5]
   PIN m_axis_tdata[6]
@@ -431,7 +431,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 90.96 285.876 90.984 ;
+        RECT  285.792 88.752 285.876 88.776 ;
     END
   END m_axis_tdata[6]
   PIN m_axis_tdata[7]
@@ -439,7 +439,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 90.864 285.876 90.888 ;
+        RECT  285.792 88.656 285.876 88.68 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -447,7 +447,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 91.632 285.876 91.656 ;
+        RECT  285.792 90.384 285.876 90.408 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
@@ -455,7 +455,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 89.712 285.876 89.736 ;
+        RECT  285.792 91.344 285.876 91.368 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tlast
@@ -463,7 +463,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 89.808 285.876 89.832 ;
+        RECT  285.792 88.848 285.876 88.872 ;
     END
   END m_axis_tlast
   PIN m_axis_tuser
@@ -471,7 +471,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 91.44 285.876 91.464 ;
+        RECT  285.792 89.904 285.876 89.928 ;
     END
   END m_axis_tuser
   PIN m_axis_tvalid
@@ -479,7 +479,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  285.792 88.56 285.876 88.584 ;
+        RECT  285.792 89.424 285.876 89.448 ;
     END
   END m_axis_tvalid
   PIN s_axil_araddr[0]
@@ -487,7 +487,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.36 0 141.384 0.084 ;
+        RECT  142.8 0 142.824 0.084 ;
     END
   END s_axil_araddr[0]
   PIN s_axil_araddr[1]
@@ -495,7 +495,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.16 0 146.184 0.084 ;
+        RECT  145.296 0 145.32 0.084 ;
     END
   END s_axil_araddr[1]
   PIN s_axil_araddr[2]
@@ -503,7 +503,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.264 0 141.288 0.084 ;
+        RECT  142.704 0 142.728 0.084 ;
     END
   END s_axil_araddr[2]
   PIN s_axil_araddr[3]
@@ -511,7 +511,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.168 0 141.192 0.084 ;
+        RECT  142.608 0 142.632 0.084 ;
     END
   END s_axil_araddr[3]
   PIN s_axil_araddr[4]
@@ -519,7 +519,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.072 0 141.096 0.084 ;
+        RECT  142.512 0 142.536 0.084 ;
     END
   END s_axil_araddr[4]
   PIN s_axil_araddr[5]
@@ -527,7 +527,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.568 0 143.592 0.084 ;
+        RECT  146.544 0 146.568 0.084 ;
     END
   END s_axil_araddr[5]
   PIN s_axil_araddr[6]
@@ -535,7 +535,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.256 0 146.28 0.084 ;
+        RECT  145.392 0 145.416 0.084 ;
     END
   END s_axil_araddr[6]
   PIN s_axil_araddr[7]
@@ -543,7 +543,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.88 0 140.904 0.084 ;
+        RECT  142.32 0 142.344 0.084 ;
     END
   END s_axil_araddr[7]
   PIN s_axil_arready
@@ -551,7 +551,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.784 0 140.808 0.084 ;
+        RECT  142.224 0 142.248 0.084 ;
     END
   END s_axil_arready
   PIN s_axil_arvalid
@@ -559,7 +559,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.664 0 143.688 0.084 ;
+        RECT  143.184 0 143.208 0.084 ;
     END
   END s_axil_arvalid
   PIN s_axil_awaddr[0]
@@ -567,7 +567,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.688 0 140.712 0.084 ;
+        RECT  142.128 0 142.152 0.084 ;
     END
   END s_axil_awaddr[0]
   PIN s_axil_awaddr[1]
@@ -575,7 +575,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.352 0 146.376 0.084 ;
+        RECT  145.488 0 145.512 0.084 ;
     END
   END s_axil_awaddr[1]
   PIN s_axil_awaddr[2]
@@ -583,7 +583,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.496 0 140.52 0.084 ;
+        RECT  141.936 0 141.96 0.084 ;
     END
   END s_axil_awaddr[2]
   PIN s_axil_awaddr[3]
@@ -591,7 +591,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.76 0 143.784 0.084 ;
+        RECT  143.28 0 143.304 0.084 ;
     END
   END s_axil_awaddr[3]
   PIN s_axil_awaddr[4]
@@ -599,7 +599,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.4 0 140.424 0.084 ;
+        RECT  141.84 0 141.864 0.084 ;
     END
   END s_axil_awaddr[4]
   PIN s_axil_awaddr[5]
@@ -607,7 +607,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.304 0 140.328 0.084 ;
+        RECT  141.744 0 141.768 0.084 ;
     END
   END s_axil_awaddr[5]
   PIN s_axil_awaddr[6]
@@ -615,7 +615,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.448 0 146.472 0.084 ;
+        RECT  145.584 0 145.608 0.084 ;
     END
   END s_axil_awaddr[6]
   PIN s_axil_awaddr[7]
@@ -623,7 +623,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.856 0 143.88 0.084 ;
+        RECT  143.376 0 143.4 0.084 ;
     END
   END s_axil_awaddr[7]
   PIN s_axil_awready
@@ -631,7 +631,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.112 0 140.136 0.084 ;
+        RECT  141.552 0 141.576 0.084 ;
     END
   END s_axil_awready
   PIN s_axil_awvalid
@@ -639,7 +639,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.016 0 140.04 0.084 ;
+        RECT  141.456 0 141.48 0.084 ;
     END
   END s_axil_awvalid
   PIN s_axil_bready
@@ -647,7 +647,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.92 0 139.944 0.084 ;
+        RECT  141.36 0 141.384 0.084 ;
     END
   END s_axil_bready
   PIN s_axil_bvalid
@@ -655,7 +655,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.544 0 146.568 0.084 ;
+        RECT  145.68 0 145.704 0.084 ;
     END
   END s_axil_bvalid
   PIN s_axil_rdata[0]
@@ -663,7 +663,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.824 0 139.848 0.084 ;
+        RECT  141.264 0 141.288 0.084 ;
     END
   END s_axil_rdata[0]
   PIN s_axil_rdata[10]
@@ -671,7 +671,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.728 0 139.752 0.084 ;
+        RECT  142.992 0 143.016 0.084 ;
     END
   END s_axil_rdata[10]
   PIN s_axil_rdata[11]
@@ -679,7 +679,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.632 0 139.656 0.084 ;
+        RECT  141.072 0 141.096 0.084 ;
     END
   END s_axil_rdata[11]
   PIN s_axil_rdata[12]
@@ -687,7 +687,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.048 0 144.072 0.084 ;
+        RECT  143.568 0 143.592 0.084 ;
     END
   END s_axil_rdata[12]
   PIN s_axil_rdata[13]
@@ -695,7 +695,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.536 0 139.56 0.084 ;
+        RECT  145.776 0 145.8 0.084 ;
     END
   END s_axil_rdata[13]
   PIN s_axil_rdata[14]
@@ -703,7 +703,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.44 0 139.464 0.084 ;
+        RECT  140.88 0 140.904 0.084 ;
     END
   END s_axil_rdata[14]
   PIN s_axil_rdata[15]
@@ -711,7 +711,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.344 0 139.368 0.084 ;
+        RECT  140.784 0 140.808 0.084 ;
     END
   END s_axil_rdata[15]
   PIN s_axil_rdata[16]
@@ -719,7 +719,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.144 0 144.168 0.084 ;
+        RECT  143.664 0 143.688 0.084 ;
     END
   END s_axil_rdata[16]
   PIN s_axil_rdata[17]
@@ -727,7 +727,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.248 0 139.272 0.084 ;
+        RECT  140.688 0 140.712 0.084 ;
     END
   END s_axil_rdata[17]
   PIN s_axil_rdata[18]
@@ -735,7 +735,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.152 0 139.176 0.084 ;
+        RECT  145.872 0 145.896 0.084 ;
     END
   END s_axil_rdata[18]
   PIN s_axil_rdata[19]
@@ -743,7 +743,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.056 0 139.08 0.084 ;
+        RECT  140.496 0 140.52 0.084 ;
     END
   END s_axil_rdata[19]
   PIN s_axil_rdata[1]
@@ -751,7 +751,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.24 0 144.264 0.084 ;
+        RECT  143.76 0 143.784 0.084 ;
     END
   END s_axil_rdata[1]
   PIN s_axil_rdata[20]
@@ -759,7 +759,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.96 0 138.984 0.084 ;
+        RECT  140.4 0 140.424 0.084 ;
     END
   END s_axil_rdata[20]
   PIN s_axil_rdata[21]
@@ -767,7 +767,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.864 0 138.888 0.084 ;
+        RECT  140.304 0 140.328 0.084 ;
     END
   END s_axil_rdata[21]
   PIN s_axil_rdata[22]
@@ -775,7 +775,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.768 0 138.792 0.084 ;
+        RECT  145.968 0 145.992 0.084 ;
     END
   END s_axil_rdata[22]
   PIN s_axil_rdata[23]
@@ -783,7 +783,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.336 0 144.36 0.084 ;
+        RECT  143.856 0 143.88 0.084 ;
     END
   END s_axil_rdata[23]
   PIN s_axil_rdata[24]
@@ -791,7 +791,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.672 0 138.696 0.084 ;
+        RECT  140.112 0 140.136 0.084 ;
     END
   END s_axil_rdata[24]
   PIN s_axil_rdata[25]
@@ -799,7 +799,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.208 0 140.232 0.084 ;
+        RECT  140.016 0 140.04 0.084 ;
     END
   END s_axil_rdata[25]
   PIN s_axil_rdata[26]
@@ -807,7 +807,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.576 0 138.6 0.084 ;
+        RECT  139.92 0 139.944 0.084 ;
     END
   END s_axil_rdata[26]
   PIN s_axil_rdata[27]
@@ -815,7 +815,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.432 0 144.456 0.084 ;
+        RECT  143.952 0 143.976 0.084 ;
     END
   END s_axil_rdata[27]
   PIN s_axil_rdata[28]
@@ -823,7 +823,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.592 0 140.616 0.084 ;
+        RECT  139.824 0 139.848 0.084 ;
     END
   END s_axil_rdata[28]
   PIN s_axil_rdata[29]
@@ -831,7 +831,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.48 0 138.504 0.084 ;
+        RECT  139.728 0 139.752 0.084 ;
     END
   END s_axil_rdata[29]
   PIN s_axil_rdata[2]
@@ -839,7 +839,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.976 0 141 0.084 ;
+        RECT  146.064 0 146.088 0.084 ;
     END
   END s_axil_rdata[2]
   PIN s_axil_rdata[30]
@@ -847,7 +847,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.528 0 144.552 0.084 ;
+        RECT  144.048 0 144.072 0.084 ;
     END
   END s_axil_rdata[30]
   PIN s_axil_rdata[31]
@@ -855,7 +855,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.384 0 138.408 0.084 ;
+        RECT  140.208 0 140.232 0.084 ;
     END
   END s_axil_rdata[31]
   PIN s_axil_rdata[3]
@@ -863,7 +863,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.288 0 138.312 0.084 ;
+        RECT  139.632 0 139.656 0.084 ;
     END
   END s_axil_rdata[3]
   PIN s_axil_rdata[4]
@@ -871,7 +871,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.648 0 141.672 0.084 ;
+        RECT  140.592 0 140.616 0.084 ;
     END
   END s_axil_rdata[4]
   PIN s_axil_rdata[5]
@@ -879,7 +879,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.624 0 144.648 0.084 ;
+        RECT  144.144 0 144.168 0.084 ;
     END
   END s_axil_rdata[5]
   PIN s_axil_rdata[6]
@@ -887,7 +887,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.192 0 138.216 0.084 ;
+        RECT  143.472 0 143.496 0.084 ;
     END
   END s_axil_rdata[6]
   PIN s_axil_rdata[7]
@@ -895,7 +895,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.032 0 142.056 0.084 ;
+        RECT  140.976 0 141 0.084 ;
     END
   END s_axil_rdata[7]
   PIN s_axil_rdata[8]
@@ -903,7 +903,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.096 0 138.12 0.084 ;
+        RECT  139.44 0 139.464 0.084 ;
     END
   END s_axil_rdata[8]
   PIN s_axil_rdata[9]
@@ -911,7 +911,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.72 0 144.744 0.084 ;
+        RECT  144.24 0 144.264 0.084 ;
     END
   END s_axil_rdata[9]
   PIN s_axil_rready
@@ -919,7 +919,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.416 0 142.44 0.084 ;
+        RECT  143.088 0 143.112 0.084 ;
     END
   END s_axil_rready
   PIN s_axil_rvalid
@@ -927,7 +927,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138 0 138.024 0.084 ;
+        RECT  146.16 0 146.184 0.084 ;
     END
   END s_axil_rvalid
   PIN s_axil_wdata[0]
@@ -935,7 +935,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.904 0 137.928 0.084 ;
+        RECT  139.536 0 139.56 0.084 ;
     END
   END s_axil_wdata[0]
   PIN s_axil_wdata[10]
@@ -943,7 +943,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.816 0 144.84 0.084 ;
+        RECT  144.336 0 144.36 0.084 ;
     END
   END s_axil_wdata[10]
   PIN s_axil_wdata[11]
@@ -951,7 +951,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.808 0 137.832 0.084 ;
+        RECT  142.032 0 142.056 0.084 ;
     END
   END s_axil_wdata[11]
   PIN s_axil_wdata[12]
@@ -959,7 +959,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.992 0 143.016 0.084 ;
+        RECT  139.344 0 139.368 0.084 ;
     END
   END s_axil_wdata[12]
   PIN s_axil_wdata[13]
@@ -967,7 +967,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.712 0 137.736 0.084 ;
+        RECT  142.416 0 142.44 0.084 ;
     END
   END s_axil_wdata[13]
   PIN s_axil_wdata[14]
@@ -975,7 +975,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.912 0 144.936 0.084 ;
+        RECT  144.432 0 144.456 0.084 ;
     END
   END s_axil_wdata[14]
   PIN s_axil_wdata[15]
@@ -983,7 +983,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.616 0 137.64 0.084 ;
+        RECT  139.248 0 139.272 0.084 ;
     END
   END s_axil_wdata[15]
   PIN s_axil_wdata[16]
@@ -991,7 +991,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.52 0 137.544 0.084 ;
+        RECT  139.152 0 139.176 0.084 ;
     END
   END s_axil_wdata[16]
   PIN s_axil_wdata[17]
@@ -999,7 +999,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.424 0 137.448 0.084 ;
+        RECT  139.056 0 139.08 0.084 ;
     END
   END s_axil_wdata[17]
   PIN s_axil_wdata[18]
@@ -1007,7 +1007,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.008 0 145.032 0.084 ;
+        RECT  144.528 0 144.552 0.084 ;
     END
   END s_axil_wdata[18]
   PIN s_axil_wdata[19]
@@ -1015,7 +1015,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.328 0 137.352 0.084 ;
+        RECT  146.256 0 146.28 0.084 ;
     END
   END s_axil_wdata[19]
   PIN s_axil_wdata[1]
@@ -1023,7 +1023,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.232 0 137.256 0.084 ;
+        RECT  138.96 0 138.984 0.084 ;
     END
   END s_axil_wdata[1]
   PIN s_axil_wdata[20]
@@ -1031,7 +1031,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.136 0 137.16 0.084 ;
+        RECT  138.864 0 138.888 0.084 ;
     END
   END s_axil_wdata[20]
   PIN s_axil_wdata[21]
@@ -1039,7 +1039,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.104 0 145.128 0.084 ;
+        RECT  144.624 0 144.648 0.084 ;
     END
   END s_axil_wdata[21]
   PIN s_axil_wdata[22]
@@ -1047,7 +1047,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.04 0 137.064 0.084 ;
+        RECT  138.768 0 138.792 0.084 ;
     END
   END s_axil_wdata[22]
   PIN s_axil_wdata[23]
@@ -1055,7 +1055,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.944 0 136.968 0.084 ;
+        RECT  138.672 0 138.696 0.084 ;
     END
   END s_axil_wdata[23]
   PIN s_axil_wdata[24]
@@ -1063,7 +1063,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.848 0 136.872 0.084 ;
+        RECT  138.576 0 138.6 0.084 ;
     END
   END s_axil_wdata[24]
   PIN s_axil_wdata[25]
@@ -1071,7 +1071,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.2 0 145.224 0.084 ;
+        RECT  144.72 0 144.744 0.084 ;
     END
   END s_axil_wdata[25]
   PIN s_axil_wdata[26]
@@ -1079,7 +1079,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.752 0 136.776 0.084 ;
+        RECT  138.48 0 138.504 0.084 ;
     END
   END s_axil_wdata[26]
   PIN s_axil_wdata[27]
@@ -1087,7 +1087,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.656 0 136.68 0.084 ;
+        RECT  138.384 0 138.408 0.084 ;
     END
   END s_axil_wdata[27]
   PIN s_axil_wdata[28]
@@ -1095,7 +1095,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.56 0 136.584 0.084 ;
+        RECT  138.288 0 138.312 0.084 ;
     END
   END s_axil_wdata[28]
   PIN s_axil_wdata[29]
@@ -1103,7 +1103,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.296 0 145.32 0.084 ;
+        RECT  144.816 0 144.84 0.084 ;
     END
   END s_axil_wdata[29]
   PIN s_axil_wdata[2]
@@ -1111,7 +1111,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.464 0 136.488 0.084 ;
+        RECT  146.352 0 146.376 0.084 ;
     END
   END s_axil_wdata[2]
   PIN s_axil_wdata[30]
@@ -1119,7 +1119,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.224 0 142.248 0.084 ;
+        RECT  138.192 0 138.216 0.084 ;
     END
   END s_axil_wdata[30]
   PIN s_axil_wdata[31]
@@ -1127,7 +1127,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.368 0 136.392 0.084 ;
+        RECT  138.096 0 138.12 0.084 ;
     END
   END s_axil_wdata[31]
   PIN s_axil_wdata[3]
@@ -1135,7 +1135,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.392 0 145.416 0.084 ;
+        RECT  144.912 0 144.936 0.084 ;
     END
   END s_axil_wdata[3]
   PIN s_axil_wdata[4]
@@ -1143,7 +1143,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.472 0 143.496 0.084 ;
+        RECT  141.648 0 141.672 0.084 ;
     END
   END s_axil_wdata[4]
   PIN s_axil_wdata[5]
@@ -1151,7 +1151,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.272 0 136.296 0.084 ;
+        RECT  141.168 0 141.192 0.084 ;
     END
   END s_axil_wdata[5]
   PIN s_axil_wdata[6]
@@ -1159,7 +1159,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.176 0 136.2 0.084 ;
+        RECT  138 0 138.024 0.084 ;
     END
   END s_axil_wdata[6]
   PIN s_axil_wdata[7]
@@ -1167,7 +1167,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.488 0 145.512 0.084 ;
+        RECT  145.008 0 145.032 0.084 ;
     END
   END s_axil_wdata[7]
   PIN s_axil_wdata[8]
@@ -1175,7 +1175,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.08 0 136.104 0.084 ;
+        RECT  137.904 0 137.928 0.084 ;
     END
   END s_axil_wdata[8]
   PIN s_axil_wdata[9]
@@ -1183,7 +1183,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.984 0 136.008 0.084 ;
+        RECT  137.808 0 137.832 0.084 ;
     END
   END s_axil_wdata[9]
   PIN s_axil_wready
@@ -1191,7 +1191,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.888 0 135.912 0.084 ;
+        RECT  146.448 0 146.472 0.084 ;
     END
   END s_axil_wready
   PIN s_axil_wstrb[0]
@@ -1199,7 +1199,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.584 0 145.608 0.084 ;
+        RECT  145.104 0 145.128 0.084 ;
     END
   END s_axil_wstrb[0]
   PIN s_axil_wstrb[1]
@@ -1207,7 +1207,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.792 0 135.816 0.084 ;
+        RECT  137.712 0 137.736 0.084 ;
     END
   END s_axil_wstrb[1]
   PIN s_axil_wstrb[2]
@@ -1215,7 +1215,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.696 0 135.72 0.084 ;
+        RECT  137.616 0 137.64 0.084 ;
     END
   END s_axil_wstrb[2]
   PIN s_axil_wstrb[3]
@@ -1223,7 +1223,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.6 0 135.624 0.084 ;
+        RECT  137.52 0 137.544 0.084 ;
     END
   END s_axil_wstrb[3]
   PIN s_axil_wvalid
@@ -1231,7 +1231,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.68 0 145.704 0.084 ;
+        RECT  145.2 0 145.224 0.084 ;
     END
   END s_axil_wvalid
   PIN s_axis_tdata[0]
@@ -1783,7 +1783,7 @@ MACRO lohr_dof
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.504 0 135.528 0.084 ;
+        RECT  137.424 0 137.448 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1946,33 +1946,33 @@ MACRO lohr_dof
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER LVTP ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER RVTN ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER RVTP ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER SLVTN ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER SLVTP ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M1 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M2 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M3 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M4 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M5 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M6 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M7 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
     LAYER M8 ;
-     RECT  0 0 285.876 180.149 ;
+     RECT  0 0 285.876 179.843 ;
   END
 END lohr_dof
 END LIBRARY
