@@ -8,7 +8,12 @@ came with a failing case, was checked against the plan's own figures, and is
 fixed in the plan. The last column says what the cover has shown so far.
 Results that name run full-3-eco hold for release 1.1 as well, since the
 ``make signoff`` from a clean clone of commit 678ee66 rebuilt that layout
-with the same figures.
+with the same figures. On release 1.2 (run full-5) every cover in the table
+ran again in one ``make signoff`` and passed: the bench cases with the slot
+assertions, gate simulation, the four-state reset simulation, the floorplan
+check, stage usage, compositing depth and the stream ports' timing
+(runs/release_1.2.rst). The figures quoted below are still those of the runs
+that they name.
 
 Plan review
 ===========

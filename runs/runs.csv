@@ -19,3 +19,4 @@ full-3-eco,38e2b33,Vt swaps and whole sign-off,0.2,0.0,0.1,0 at global route,0 (
 full-3-eco-clean,678ee66,whole make signoff from a clean clone and release run,0.2,0.0,0.1,0 at global route,0 (sign-off drc pass),9020 at synthesis,every stage rebuilt at 8 threads into an empty build folder; same figures as full-3-eco and byte-identical LEF and timing models; signoff run and --release SIGNOFF PASS; own utilization window still missed
 full-4,175c051,whole make signoff from a clean clone,-14.7 at global route; 7.8 routed,-47.3 at global route,-6.2 routed at FF,0 at global route,0,8462 at synthesis,RTL with only informative register bits (11043 flops); starting utilization 52.57%; 2244 hold buffers; ECO route 0 violations; FF hold -8.1 ps on two delay write-data registers after the ECO
 full-4-vt,fbbcb91,Vt swaps for hold and whole sign-off,6.7,0.0,1.4,0 at global route,0 (sign-off drc pass),8462 at synthesis,4 Vt swaps to slower flavours mend FF hold; signoff fails rtl (94 u_fill.up registers through an unpaired clone) and rebuilt (views of release 1.1 kept); own clock-tree check 60.0 ps over 44.4
+full-5,3b6117d,whole make signoff from clean clones (bb0a3f2 to the Vt-swap step; 90be3e8 and 3b6117d from it),-15.7 at global route; 12.2 routed,-51.9 at global route,3.6,0 at global route,0 (sign-off drc pass),8462 at synthesis,late-subtree step in the tree stage (own clock-tree check 31.8 ps from the mean); fill_pair[0] not cloned (rtl proves 11518 of 11518); 2 Vt swaps of scan flops clear the last slew pins; signoff fails only rebuilt before the views are committed

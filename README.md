@@ -8,32 +8,28 @@ and writes every core pixel as a depth-selected blend of two levels divided by
 its coverage. The latency is fixed at 2,746 core cycles. It is a flat hard
 macro, `lohr_dof`, on ASAP7 at 1.125 GHz with eight single-port SRAMs.
 
-The block is **not signed off**. Run full-4 laid out the RTL of commit
-175c051, in which every register holds only the bits that carry data
-(runs/area_recovery.rst), at the frozen outline with the timing ECO stage,
-and the Vt-swap step of commit fbbcb91 mended its last hold misses (run
-full-4-vt). The starting utilization is now inside its window (52.57%) and
-timing closes at every corner, but two checks fail on that layout:
-`signoff`'s netlist-to-RTL check leaves 94 registers unproved, and the own
-clock-tree check finds a register 60.0 ps from its tree's mean against
-44.4 ps. signoff/pending gives both with their causes. Release 1.1
-(runs/release_1.1.rst, run full-3-eco) stays the hand-off layout, and the
-views in views/ come from it. Release 1.0 (runs/release_1.0.rst) came from
-full-3 before the ECO.
+The block is **signed off** as release 1.2 (runs/release_1.2.rst, tag
+v1.2): `make signoff` from a clean clone of commit 16ea234 gives SIGNOFF
+PASS, and every own check, the floorplan check and the scan shift
+simulation pass. The layout is run full-5 (runs/full-5.rst), which lays
+out the RTL of commit 175c051, in which every register holds only the bits
+that carry data (runs/area_recovery.rst), at the frozen outline. The views
+in views/ come from it. Release 1.1 (runs/release_1.1.rst, run full-3-eco)
+and release 1.0 (runs/release_1.0.rst) came before it.
 
-![Final layout of run full-4-vt, cells coloured by unit](runs/full-4_layout.png)
+![Final layout of run full-5, cells coloured by unit](runs/full-5_layout.png)
 
-The picture shows run full-4-vt without its wiring. The eight SRAMs stand in
-a row along the north edge, with their wrappers' registers in the channels.
+The picture shows run full-5 without its wiring. The eight SRAMs stand in
+a row along the north edge. Their wrappers' registers stand in the channels
+and, for most of the delay banks' write data, in the strip east of the last
+SRAM.
 Pixels come in from the west (input and weighting, then the pyramid in the
 middle), and the compositor at the east end feeds the output pins.
 
 ## Targets and results
 
-Figures come from run full-4-vt: `make signoff` from a clean clone of
-commit fbbcb91 on a copy of run full-4's build (commit 175c051), which reran
-the stages from the Vt-swap step on. The release 1.1 figures are in
-runs/release_1.1.rst.
+Figures come from run full-5 and the sign-off of release 1.2 on it
+(commit 16ea234). The release 1.1 figures are in runs/release_1.1.rst.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -46,26 +42,26 @@ runs/release_1.1.rst.
 | Cells at synthesis | about 50,000 (ceiling 100,000) | 61,483 first; 61,394 and 8,462.2 um2 now, 11,043 flops | 23% over the estimate, LEVELS stays 4 |
 | Starting utilization | 53% | 52.57% at the frozen outline (52.98% at freeze) | met (own window 53% +- 0.5) |
 | Outline | 1.6:1, fixed at RTL freeze | core 281.556 x 176.04 um, die 285.876 x 180.36 um (51,561 um2) | frozen |
-| Placed setup at SS | no worse than -44 ps | -19.8 ps, TNS -562.4 ps; -14.7 ps after global-route repair | met at placement |
-| Routed setup at SS, both modes | 0 | +6.7 ps (s_axis_tvalid to its edge register); +7.8 ps before the ECO | met |
-| Routed hold at SS, TT and FF, both modes | 0 | SS +23.5 ps, TT +11.8 ps, FF +1.4 ps; FF -8.1 ps on 2 endpoints before the Vt swaps | met |
-| Slew | Liberty's limit (320 ps at SS) | none over, worst 298.7 ps at SS; 62 pins over before the ECO | met |
+| Placed setup at SS | no worse than -44 ps | -19.8 ps, TNS -562.6 ps; -15.7 ps after global-route repair | met at placement |
+| Routed setup at SS, both modes | 0 | +12.2 ps (u_pyramid.l3_vertical copy to u_pyramid.p2_word) | met |
+| Routed hold at SS, TT and FF, both modes | 0 | SS +21.0 ps, TT +13.3 ps, FF +3.6 ps | met |
+| Slew | Liberty's limit (320 ps at SS) | none over, worst 312.0 ps at SS; 2 pins over before the Vt-swap step | met |
 | Port buffers | a buffer at each port that switches | every input and every output | met |
-| Port-register skew | 5% of the period (44.4 ps) | 26.1 ps at SS, none of 426 over | met |
-| SLVT share | at most 25% of cells | 7.57% (5,450 of 72,021 cells) | met |
-| Datapath register fanout | at most 24 | 23 at most, on the final database | met |
+| Port-register skew | 5% of the period (44.4 ps) | 26.5 ps at SS, none of 426 over | met |
+| SLVT share | at most 25% of cells | 7.81% (5,607 of 71,812 cells) | met |
+| Datapath register fanout | at most 24 | 24 at most, on the final database | met |
 | Stage usage at SS | every arithmetic stage at least 489 ps | shortest composite.s9 at 615.5 ps, placed | met |
 | Compositing depth | at most 20 cycles | 16 from the delay banks, 17 from the coarse memories | met |
-| Clock trees | own limits: tree means within 30 ps, every register within 5% of the period (44.4 ps) of its tree's mean | means 27.6 ps apart, core registers up to 60.0 ps from the mean | missed |
+| Clock trees | own limits: tree means within 30 ps, every register within 5% of the period (44.4 ps) of its tree's mean | means 4.0 ps apart, core registers up to 31.8 ps from the mean | met |
 | Scan | 16 balanced chains, shift simulation | 16 chains of 719 and 720 flops, one lockup latch; shift simulation passes on the routed netlist (1,504 shift cycles) | met |
 | Four-state reset simulation | no control output unknown after reset | none in 5,539 cycles, 512 output beats known | met |
-| Equivalence, netlist to synthesis | proved | proved by `signoff` equiv (6 of 6 items, 11,522 registers) | met |
-| Netlist to RTL | proved | 94 of 11,518 registers (u_pyramid.u_fill.up) not proved; 11,043 of 11,043 on the floorplan netlist | missed |
-| Routing and DRC | clean | 0 router violations after the ECO's route (7 iterations); `signoff` drc (deck on 111 of the die's 551 windows) finds no class beyond a stock block's, routing check clean | met |
+| Equivalence, netlist to synthesis | proved | proved by `signoff` equiv (6 of 6 items, 11,521 registers) | met |
+| Netlist to RTL | proved | 11,518 of 11,518 registers proved by `signoff` rtl | met |
+| Routing and DRC | clean | 0 router violations after the ECO's route; `signoff` drc finds no class beyond a stock block's, routing check clean | met |
 | LVS | no short or open | metal and vias traced to the cells' pins, GDS matches the database (no device deck for ASAP7) | met |
 | Static IR drop | at most 2.5% per rail | 1.46% on VSS, 1.16% on VDD | met |
 | Power | reported | 77.5 mW at TT, with the SRAMs' typical model (estimate) | reported |
-| Hand-off views | built from the final database, committed ones equal to a fresh build | committed views are release 1.1's, so `signoff` rebuilt fails on full-4-vt | open |
+| Hand-off views | built from the final database, committed ones equal to a fresh build | `signoff` rebuilt passes on commit 16ea234 | met |
 
 The clock-tree figures come from the own check (checks/clock_trees.tcl) on
 the final database, extracted as sign-off extracts it and timed at SS. A
@@ -117,10 +113,16 @@ is read where it lies under `$FLOW_HOME`.
 
 ## Known weaknesses
 
-- Hold at FF closes with 1.4 ps to spare in full-4-vt, and only through Vt
-  swaps on two write-data paths of `u_delay_bank3`. A second ECO pass that
-  routes only its own changes stopped with DRT-1231 on an untouched register
-  in an earlier run, and is not in the flow.
+- Hold at FF closes with 3.6 ps to spare in full-5, on a write-data path
+  into `u_delay_bank3`.
+- Placement puts the delay banks' write-data registers outside their
+  channels, mostly in the strip east of `u_delay_bank3`, where the plan
+  wants each channel to hold its pair's registers. The tree stage's
+  late-subtree step makes up for the clock there, and clocks banks 2 and 3
+  59.9 ps ahead of the core mean (runs/full-5.rst).
+- The register-by-register check against the RTL gives no partner to
+  placement copies of three two-bit step registers with an unused code, so
+  the placement stage does not clone them (plan, Compositing stages).
 - Four mutants survive sign-off's draw. What was run is the ten bench cases
   under Verilator with each mutant applied by hand, every output port compared
   cycle by cycle with the unmutated RTL, and all four matched. Each has an
