@@ -21,21 +21,7 @@ synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/3_place.odb
 
-# A stage reruns when the hash of its inputs and settings changes, not when a file is only touched.
-define hash_inputs
-	@mkdir -p $(STAMPS)
-	@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-# Each stage logs to LOGS and appends its wall time to REPORTS/runtime.txt.
-define run_stage
-	@mkdir -p $(LOGS) $(REPORTS)
-	@start=$$(date +%s); \
-	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
-	tail -n 20 $(LOGS)/$(1).log; exit $$status
-endef
+include flow/stages.mk
 
 LIBRARY_SETTINGS = $(VT_LIST) $(DONT_USE) $(CLOCK_PERIOD_PS)
 FLOORPLAN_SETTINGS = $(FROZEN_CORE) $(CORE_MARGIN) $(MACRO_ORDER) $(MACRO_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) $(SCAN_FLOP)
@@ -105,9 +91,9 @@ cases-check:
 	python3 tests/gen_cases.py --out $(OUT)/cases
 	diff -r -x own_checks tests/cases $(OUT)/cases
 
-# Whole sign-off: every stage to GDS and the views, the signoff command, then the project's own checks. Each
-# part runs even when an earlier one fails, and the target fails if any did. The run's figures go to
-# runs/signoff.csv.
+# Whole sign-off: every stage to GDS and the views, the signoff command, then the project's own checks, and the
+# same for the ECO of release 1.3. Each part runs even when an earlier one fails, and the target fails if any
+# did. The run's figures go to runs/signoff.csv, and the ECO's to the patched copy's.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 signoff: final views
 	@status=0; \
@@ -116,7 +102,33 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(OUT)/6_final.v || status=1; \
 	echo "signoff reports: $(SIGNOFF_OUT)/report.json; own checks: $(REPORTS)/checks; scan: $(OUT)/scan_shift"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# Release 1.3 is a functional ECO of this database (eco/frame_count): its own stages, views, sign-off and
+# checks, on a patched copy of the project in build/lohr_dof_frame_count/project.
+ECO_OUT = $(OUT)_frame_count
+ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk ECO_NAME=frame_count BASE_OUT=$(OUT) OUT=$(ECO_OUT)
+ECO_SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)_frame_count
+.PHONY: eco eco-source eco-signoff update-eco-views
+
+eco-source:
+	$(ECO_MAKE) source
+
+eco: final views
+	$(ECO_MAKE) source
+	$(ECO_MAKE) final views
+
+eco-signoff: eco
+	@status=0; \
+	(cd $(ECO_OUT)/project && signoff run signoff/$(DESIGN_NAME)_frame_count.toml --out $(abspath $(ECO_SIGNOFF_OUT)) \
+		-j $(THREADS) -D eco=$(abspath $(ECO_OUT)) -D base=$(abspath $(OUT)) --record) || status=1; \
+	$(ECO_MAKE) eco-checks || status=1; \
+	echo "signoff reports: $(ECO_SIGNOFF_OUT)/report.json; own checks: $(ECO_OUT)/reports/checks; scan: $(ECO_OUT)/scan_shift"; \
+	exit $$status
+
+update-eco-views:
+	$(ECO_MAKE) update-views
 
 # IR feed points for signoff, from the floorplan's M8 straps
 power-sources: $(OUT)/2_floorplan.odb

@@ -177,3 +177,67 @@ Later review
      - passes on RTL (fill_limit, 2,048 of 2,048 outputs); the model test
        derives the bound of 4098 and sees the width check fail without the
        saturation
+
+Review of the FRAMES change (release 1.3)
+=========================================
+
+The change was reviewed in the same way before the patch was written. Its
+covers ran on the patched copy and on the ECO's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 18 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - The count flops joined the nearest clock-tree leaf, which can sit
+       behind the datapath gate. The gate closes 63 cycles after the last
+       drain slot, so after a longer idle gap the start pulse came one edge
+       before the gate opened and the frame was not counted.
+     - high
+     - The count flops are clocked from free ``core_clk`` leaves, like the
+       framing registers, and the ECO joins them only to leaves that no clock
+       gate feeds.
+     - frames case (idle gaps of 300 to 602 cycles before TUSER beats), and
+       the ECO's clock lines in its run record
+     - RESULT_ECO1
+   * - The incremental detailed route of this block had stopped with DRT-1231
+       on untouched pins in two runs, and the timing ECO's workaround routes
+       every wire again, which moves the clock trees where release 1.2 has
+       +12.2 ps setup and +3.6 ps FF hold.
+     - high
+     - The ECO routes only the changed nets. A stop on DRT-1231 adds the
+       named pin's net to a list whose wires are taken out before the next
+       try. Every path is signed off at both corners.
+     - the ECO's run record (router lines, nets routed) and sign-off of the
+       ECO configuration
+     - RESULT_ECO2
+   * - The flow's ECO repair works to 10 ps margins on every path, lets
+       resized cells move in legalization and can remove buffers, so start
+       cells would move or go.
+     - medium
+     - Start cells and nets away from the patch are dont_touch, repair keeps
+       footprints and removes no buffer, and only the patch's cells are
+       legalized.
+     - sign-off's frozen placement item and its cells_moved figure
+     - RESULT_ECO3
+   * - A core reset alone cleared the count but kept the configuration, so a
+       driver that read FRAMES = 1000 and then wrote GAIN saw 1 after the
+       reset and waited about 64,500 frames.
+     - medium
+     - Only a ctrl reset clears the count. Its flops take ``ctrl_rst_n`` as a
+       synchronous reset, a timed path since the clocks are synchronous.
+     - frames case (core reset between a GAIN write and the read, ctrl reset
+       in mid-frame)
+     - RESULT_ECO4
+   * - One new flop in each chain added two hops of 200 um or more on the
+       eastern chains, each on an SDFH QN net that also drives logic.
+     - medium
+     - Each new flop joins a chain that passes within 30 um of it. The chains
+       may then differ by up to 16 flops.
+     - shift simulation through every chain on the ECO netlist, sign-off's
+       slew items, chain lengths in the run record
+     - RESULT_ECO5

@@ -186,6 +186,7 @@ Address  Name      Bits        Access  Reset         Content
 0x14     WEIGHT1   31:0        RW      0xFFFFFFFF    weight entries 4 to 7
 0x18     WEIGHT2   31:0        RW      0xFFFFFFFF    weight entries 8 to 11
 0x1C     WEIGHT3   31:0        RW      0xFFFFFFFF    weight entries 12 to 15
+0x20     FRAMES    15:0        RO      0x00000000    frames started, modulo 65536 (added in release 1.3)
 =======  ========  ==========  ======  ============  =====================================================
 
 The reset geometry is 30 stripes of 2160 rows. The three error bits of STATUS
@@ -197,6 +198,19 @@ read directly on the ctrl side, since the clocks are synchronous.
 Every register is copied into the core at the edge that accepts a frame's
 TUSER beat, with the values it held before that edge. A write during a frame
 takes effect in the next frame.
+
+FRAMES was added in release 1.3, so that a driver can tell which frame first
+used its write. It counts the TUSER beats that the input accepts, which are the
+frame starts that copy the configuration, and this includes a TUSER beat that
+abandons a frame. A beat that is not accepted is not counted. The count steps
+at the core edge after the edge that accepts the beat and wraps from 65535 to
+0. It is a core-domain register read directly on the ctrl side, like the
+status bits. With core edges numbered so that the ctrl edge of a read's AR
+handshake is core edge m, the read sees every TUSER beat accepted at core edge
+m-2 or earlier and none accepted later. Release 1.2
+reads 0 at 0x20. Only a ctrl reset clears the count, so a driver that takes
+differences of two reads modulo 65536 is not misled by a core reset between
+them.
 
 AWREADY, WREADY and ARREADY are registers ANDed with ``ctrl_rst_n``. They are
 1 after reset and while idle. AW and W can be handshaken together or in
@@ -216,7 +230,8 @@ logic behind it is in reset.
 A core reset (``core_rst_n`` sampled low at edge n) abandons the frame.
 Output transfers at edges n+1 and later are dropped, and TREADY and
 ``m_axis_tvalid`` stay low while the reset lasts. The input side returns to
-IDLE and the sticky status bits clear. The registers keep their values. After
+IDLE and the sticky status bits clear. The registers keep their values, FRAMES
+included (release 1.3). After
 the reset the block waits for the next TUSER beat, and beats without TUSER are
 accepted and discarded, as in IDLE. This also covers a source that carries on
 mid-frame across the reset.
@@ -226,6 +241,14 @@ WREADY, ARREADY, BVALID and RVALID low. A response still outstanding is
 dropped, so the bus master must be reset together with ``ctrl_rst_n``. The
 core goes on with its frame on the copied configuration, and the status bits
 are kept. A frame that starts after a ctrl reset takes the reset values.
+
+FRAMES (release 1.3) is cleared at every core edge that samples
+``ctrl_rst_n`` low, and at every other core edge it steps if a TUSER beat was
+accepted at the edge before. Since ``ctrl_rst_n`` changes 10% of a ctrl period
+after a ctrl edge, the core sees it one core edge before the ctrl domain does,
+at its start and at its end. A TUSER beat accepted at the core edge before the
+first low sample is therefore not counted, and one accepted at the last low
+sample is. A frame in progress goes on.
 
 
 Where requests meet
@@ -249,6 +272,12 @@ TUSER beat in RUN, DISCARD or WAIT                     the frame is abandoned, a
 TUSER beat offered in DRAIN                            held by the source and taken when TREADY rises, in WAIT or IDLE
 TUSER beat with TLAST                                  a new frame starts, its TLAST counts at column 0, TLAST_ERR
 core reset during a register write                     the write completes, the registers keep every value
+TUSER beat accepted and FRAMES read at one ctrl edge   the read returns the old count, the next read the new one (1.3)
+TUSER beat accepted at the core edge before a read     the read returns the old count (1.3)
+TUSER beat offered in DRAIN or with core_rst_n low     FRAMES steps only after the edge that accepts it (1.3)
+core reset between a register write and FRAMES read    the count is kept and goes on from its value (1.3)
+ctrl reset in mid-frame                                FRAMES reads 0 until the next TUSER beat, the frame goes on (1.3)
+TUSER beat accepted one core edge before a ctrl reset  the reset wins, the beat is not counted (1.3)
 =====================================================  ===================================================================
 
 For the TUSER beat held in DRAIN, the state after the drain decides. After

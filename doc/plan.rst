@@ -778,6 +778,59 @@ where it started or 2 ps, and the clock trees are left alone. The SLVT share
 rises by a few cells, well inside its 25%.
 
 
+Functional ECO (release 1.3)
+----------------------------
+
+Release 1.3 adds the FRAMES register (see the interface) as a functional ECO
+on release 1.2's final database. Release 1.2's RTL, scripts, bench and cases
+stay as they are, and ``make`` still builds its database. The change is a
+patch in eco/frame_count (RTL, model, generator, bench, cases and the
+four-state bench), which make applies to a copy of the project in
+build/lohr_dof_frame_count/project. The ECO's stages then run from flow/eco.mk
+into build/lohr_dof_frame_count.
+
+The registers to patch are found on the generic netlists of both RTL
+versions, before technology mapping, because mapping restructures the whole
+design and no two mapped netlists can be compared cone by cone. A register
+whose cones differ there in structure is patched only if sat shows that its
+next state differs as a function of the same registers and ports. For
+FRAMES, 36 registers differed in structure, 20 of them only in form, and the
+16 that changed are the low halves of the read-data register. With the 16
+count registers, that makes 32 endpoints. Their cones are copied from the
+mapped netlist of the new RTL into the final database, down to registers and
+ports, which keep their names. The gates of the old cones that then drive
+nothing are removed.
+
+Each new cell is placed at the mean of the existing cells it connects to and
+legalized with every start cell locked. Fill comes out only in the rows beside
+a new cell. A pin on an input port's net moves to the nearest net of that
+port's buffer tree. The count registers join free ``core_clk`` leaves, four
+at most on each leaf, because the datapath gate closes 63 cycles after a
+drain and a frame start after a longer gap would be lost on a gated leaf.
+
+Each new flop joins a scan chain between two core flops, at the place that
+adds the least wire, with neither hop longer than 30 um. A long hop would
+load a QN net that also drives logic. The new flops go to the chains that
+pass near them, so the chains may differ by up to 16 flops, and the longest
+sets the shift time. The floorplan check allows that spread on the ECO's
+database and one flop on the block's.
+
+The nets whose pins changed get new global routes and are routed by an
+incremental detailed route. If the router stops with DRT-1231 on a pin
+without an access point, the stage adds that pin's net to a list, takes out
+its wires and routes again. The repair that follows reads the extracted
+parasitics, leaves every start cell dont_touch, keeps footprints and removes
+no buffer, so no start cell moves. Its cells are routed incrementally too,
+and the Vt-swap step of the timing ECO mends what is left. Every path is
+signed off at both corners, not only the new ones, because release 1.2's
+margins are small.
+
+The base has no spare cells, so this is an all-layer change with the base
+placement frozen. A metal-only version would need spare gates and flops
+placed in the base (enough inverters, NAND2, NOR2, AO and OA cells and flops
+for about 200 cells near the register bus and the input framing), tied off
+and dont_touch, so that the patch only rewires them on the upper metals.
+
 Floorplan
 =========
 

@@ -1,7 +1,12 @@
 # Floorplan and scan targets on the placed block
 
 source flow/lib.tcl
-read_db $::env(RESULTS)/3_place.odb
+# The placed block by default; an ECO checks its final database.
+if {[info exists ::env(FLOORPLAN_ODB)]} {
+    read_db $::env(FLOORPLAN_ODB)
+} else {
+    read_db $::env(RESULTS)/3_place.odb
+}
 set block [ord::get_db_block]
 set misses {}
 
@@ -19,6 +24,10 @@ set counted 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    # fill and decaps of a routed database
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
         continue
     }
     if {[$inst getSourceType] eq "TIMING"} {
@@ -171,9 +180,37 @@ if {$block_max_layer > $max_layer} {
 }
 
 # edge registers
+# On a routed database hold buffers can stand between a pin and its register, so the input ports are also
+# followed through buffers.
+proc buffered_edge_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {![string match s_axis_t* $port] || $port eq "s_axis_tready" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set pending [list [$bterm getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found [list [$inst getName] $port]
+                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
 set reach [dbu $::env(EDGE_REGISTER_REACH)]
 set edge_count 0
-foreach entry [edge_registers] {
+foreach entry [lsort -unique [concat [edge_registers] [buffered_edge_registers]]] {
     lassign $entry name port
     set box [[$block findInst $name] getBBox]
     set pin [[$block findBTerm $port] getBBox]
@@ -299,8 +336,9 @@ puts "scan chains: lengths [join $lengths { }]"
 if {$chained != [llength $scan_flops]} {
     miss "$chained flops on chains of [llength $scan_flops] scan flops"
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    miss "chain lengths differ by more than one flop"
+set spread $::env(SCAN_CHAIN_SPREAD)
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $spread} {
+    miss "chain lengths differ by more than $spread flops"
 }
 
 if {[llength $misses]} {
