@@ -93,7 +93,8 @@ cases-check:
 
 # Whole sign-off: every stage to GDS and the views, the signoff command, then the project's own checks, and the
 # same for the ECO of release 1.3. Each part runs even when an earlier one fails, and the target fails if any
-# did. The run's figures go to runs/signoff.csv, and the ECO's to the patched copy's.
+# did. The run's figures go to runs/signoff.csv, and the ECO's to the patched copy's runs/signoff.csv, from
+# where they are committed.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 signoff: final views
 	@status=0; \
@@ -102,7 +103,7 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(OUT)/6_final.v || status=1; \
 	echo "signoff reports: $(SIGNOFF_OUT)/report.json; own checks: $(REPORTS)/checks; scan: $(OUT)/scan_shift"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory frame-count-signoff || status=1; \
 	exit $$status
 
 # Release 1.3 is a functional ECO of this database (eco/frame_count): its own stages, views, sign-off and
@@ -110,16 +111,16 @@ signoff: final views
 ECO_OUT = $(OUT)_frame_count
 ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk ECO_NAME=frame_count BASE_OUT=$(OUT) OUT=$(ECO_OUT)
 ECO_SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)_frame_count
-.PHONY: eco eco-source eco-signoff update-eco-views
+.PHONY: frame-count frame-count-source frame-count-signoff update-frame-count-views
 
-eco-source:
+frame-count-source:
 	$(ECO_MAKE) source
 
-eco: final views
+frame-count: final views
 	$(ECO_MAKE) source
 	$(ECO_MAKE) final views
 
-eco-signoff: eco
+frame-count-signoff: frame-count
 	@status=0; \
 	(cd $(ECO_OUT)/project && signoff run signoff/$(DESIGN_NAME)_frame_count.toml --out $(abspath $(ECO_SIGNOFF_OUT)) \
 		-j $(THREADS) -D eco=$(abspath $(ECO_OUT)) -D base=$(abspath $(OUT)) --record) || status=1; \
@@ -127,7 +128,7 @@ eco-signoff: eco
 	echo "signoff reports: $(ECO_SIGNOFF_OUT)/report.json; own checks: $(ECO_OUT)/reports/checks; scan: $(ECO_OUT)/scan_shift"; \
 	exit $$status
 
-update-eco-views:
+update-frame-count-views:
 	$(ECO_MAKE) update-views
 
 # IR feed points for signoff, from the floorplan's M8 straps

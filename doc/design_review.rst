@@ -209,9 +209,11 @@ covers ran on the patched copy and on the ECO's database.
        every wire again, which moves the clock trees where release 1.2 has
        +12.2 ps setup and +3.6 ps FF hold.
      - high
-     - The ECO routes only the changed nets. A stop on DRT-1231 adds the
-       named pin's net to a list whose wires are taken out before the next
-       try. Every path is signed off at both corners.
+     - The ECO's route can run on the changed nets alone, and a stop on
+       DRT-1231 puts the named pin's net on a list whose wires are taken out
+       before the next try. That failed on this patch for a found cause, so
+       the ECO routes every wire from its guides, and every path is signed
+       off at both corners.
      - the ECO's run record (router lines, nets routed) and sign-off of the
        ECO configuration
      - RESULT_ECO2

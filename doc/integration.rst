@@ -525,3 +525,21 @@ The models index each arc by the whole load on the driver inside the block,
 and give that driver's own wire as the pin's capacitance, which a timer such
 as OpenSTA adds to the 4 fF. The arcs of the earlier table are read at 4 fF
 of whole load, so they lie a few ps below the latest figures here.
+
+
+Release 1.3
+===========
+
+Release 1.3 adds the read-only FRAMES register at 0x20 (interface,
+Registers) as a functional ECO on release 1.2's final database (run
+eco-frame-count, runs/eco_frame_count.rst). For the chip it changes the
+following, and nothing else:
+
+* The register map gains FRAMES. Release 1.2 reads 0 at that address.
+* Ports, pins, outline, macro places and supply pins are those of release
+  1.2, and the LEF differs only in its obstructions. The views of release
+  1.3 are committed in views/frame_count.
+* CHAINS_LINE
+* TIMING_LINE
+
+Release 1.2 is still built by ``make``, and its views stay in views/.

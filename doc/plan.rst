@@ -815,15 +815,25 @@ pass near them, so the chains may differ by up to 16 flops, and the longest
 sets the shift time. The floorplan check allows that spread on the ECO's
 database and one flop on the block's.
 
-The nets whose pins changed get new global routes and are routed by an
-incremental detailed route. If the router stops with DRT-1231 on a pin
-without an access point, the stage adds that pin's net to a list, takes out
-its wires and routes again. The repair that follows reads the extracted
-parasitics, leaves every start cell dont_touch, keeps footprints and removes
-no buffer, so no start cell moves. Its cells are routed incrementally too,
-and the Vt-swap step of the timing ECO mends what is left. Every path is
-signed off at both corners, not only the new ones, because release 1.2's
-margins are small.
+Before routing, the patch is repaired with the unchanged nets timed on
+release 1.2's extracted parasitics and the rewired nets on placement
+estimates. Every start cell and net away from the patch is dont_touch,
+repair keeps footprints and removes no buffer, and only the patch's cells
+are legalized, so no start cell moves. The start cells on rewired nets stay
+free, because the resizer cannot buffer in front of a dont_touch pin, and
+footprint matching leaves them only Vt swaps.
+
+The nets whose pins changed get new global routes. The detailed route can
+run incrementally on those nets alone, and a stop on DRT-1231 (a pin without
+an access point) then puts that pin's net on a list whose wires are taken out
+before the next try. The router finds access points only for the pins of
+the nets it routes, so an untouched net that a later pass rips up has none.
+On the FRAMES patch that stopped the third pass after 50 minutes, and every
+pass covers the whole die, so the ECO routes every signal wire again from
+its guides, as the timing ECO does (runs/eco_frame_count.rst). The routed
+ECO is extracted, and the Vt-swap step of the timing ECO mends setup, slew
+and hold without moving a wire. Every path is signed off at both corners,
+not only the new ones, because release 1.2's margins are small.
 
 The base has no spare cells, so this is an all-layer change with the base
 placement frozen. A metal-only version would need spare gates and flops

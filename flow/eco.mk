@@ -29,11 +29,8 @@ export ECO_NAME
 
 include flow/stages.mk
 
-.PHONY: source eco-synth eco-final eco-views eco-checks eco-check-floorplan eco-own-checks eco-scan-check FORCE
+.PHONY: source eco-checks eco-check-floorplan eco-own-checks eco-scan-check FORCE
 source: $(STAMPS)/source.md5
-eco-synth: $(OUT)/1_synth.v
-eco-final: final
-eco-views: views
 
 # patched copy
 # It is laid out afresh each time and replaces the old one only when some file differs, so that every later
@@ -44,7 +41,6 @@ $(STAMPS)/source.md5: FORCE $(ECO_PATCH)
 	@mkdir -p $(ECO_SOURCE).new
 	@cp -r $(ECO_COPIED) $(ECO_SOURCE).new/
 	@patch -s -p1 -d $(ECO_SOURCE).new < $(ECO_PATCH)
-	@if [ -f eco/$(ECO_NAME)/signoff.csv ]; then cp eco/$(ECO_NAME)/signoff.csv $(ECO_SOURCE).new/runs/signoff.csv; fi
 	@cd $(ECO_SOURCE).new && find . -type f | LC_ALL=C sort | xargs md5sum > ../source.md5.new
 	@if [ -d $(ECO_SOURCE) ] && cmp -s $(OUT)/source.md5.new $@; then \
 		rm -rf $(ECO_SOURCE).new $(OUT)/source.md5.new; \
@@ -87,68 +83,45 @@ $(OUT)/eco_1_patch.odb: $(STAMPS)/patch.md5
 	$(call run_stage,8_1_patch,ECO_START=$(BASE_OUT)/6_final.odb ECO_START_SPEF=$(BASE_OUT)/5_3_eco.spef ECO_CONES=$(OUT)/eco_cones.txt \
 		ECO_BASE_CHAINS=$(BASE_OUT)/scan_chains.txt $(OPENROAD) flow/eco_patch.tcl)
 
-# incremental detailed route
-# A run that stops on DRT-1231 names its net in the retry list and runs again, up to ECO_ROUTE_TRIES times.
-define eco_route
+# detailed route
+# A run that stops on DRT-1231 names a pin, which goes on the retry list, and the stage runs again, up to
+# ECO_ROUTE_TRIES times.
+$(STAMPS)/route.md5: FORCE $(OUT)/eco_1_patch.odb flow/eco_route_patch.tcl flow/lib.tcl
+	$(call hash_inputs,$(DETAILED_ROUTE_ITERATIONS) $(ECO_ROUTE_INCREMENTAL) $(ECO_ROUTE_TRIES) $(THREADS))
+
+$(OUT)/eco_2_route.odb: $(STAMPS)/route.md5
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(OUT)/$(2)_retry.txt
+	@rm -f $(OUT)/eco_route_retry.txt
 	@start=$$(date +%s); \
 	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
-		ECO_ROUTE_INPUT=$(OUT)/$(1) ECO_ROUTE_OUTPUT=$(OUT)/$(3) ECO_ROUTE_RETRY=$(OUT)/$(2)_retry.txt ECO_ROUTE_STEP=$(2) \
-			$(OPENROAD) flow/eco_route_patch.tcl > $(LOGS)/$(2)_$$try.log 2>&1; status=$$?; \
-		[ $$status -eq 3 ] || break; \
+		log=$(LOGS)/8_2_route_$$try.log; \
+		ECO_ROUTE_INPUT=$(OUT)/eco_1_patch.odb ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_RETRY=$(OUT)/eco_route_retry.txt \
+			ECO_ROUTE_STEP=8_2_route $(OPENROAD) flow/eco_route_patch.tcl > $$log 2>&1; status=$$?; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -n 1); \
+		[ $$status -ne 0 ] && [ -n "$$pin" ] || break; \
+		echo "$$pin" >> $(OUT)/eco_route_retry.txt; \
 	done; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
-	tail -n 20 $(LOGS)/$(2)_$$try.log; exit $$status
-endef
+	echo "8_2_route $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
+	tail -n 20 $$log; exit $$status
 
-$(STAMPS)/route.md5: FORCE $(OUT)/eco_1_patch.odb flow/eco_route_patch.tcl flow/lib.tcl
-	$(call hash_inputs,$(DETAILED_ROUTE_ITERATIONS) $(ECO_ROUTE_TRIES) $(THREADS))
+$(STAMPS)/names.md5: FORCE $(OUT)/eco_2_route.odb flow/eco_names.tcl flow/lib.tcl
+	$(call hash_inputs,)
 
-$(OUT)/5_route.odb: $(STAMPS)/route.md5
-	$(call eco_route,eco_1_patch.odb,8_2_route,5_route.odb)
+$(OUT)/5_3_eco.odb: $(STAMPS)/names.md5
+	$(call run_stage,8_3_names,$(OPENROAD) flow/eco_names.tcl)
 
-$(STAMPS)/extract.md5: FORCE $(OUT)/5_route.odb flow/extract.tcl flow/lib.tcl
+$(STAMPS)/extract.md5: FORCE $(OUT)/5_3_eco.odb flow/eco2_extract.tcl flow/lib.tcl
 	$(call hash_inputs,$(RCX_RULES))
 
-$(OUT)/5_route.spef: $(STAMPS)/extract.md5
-	$(call run_stage,8_3_extract,$(OPENROAD) flow/extract.tcl)
+$(OUT)/5_3_eco.spef: $(STAMPS)/extract.md5
+	$(call run_stage,8_4_extract,$(OPENROAD) flow/eco2_extract.tcl)
 
-# repair of the patch, its route and extraction
-$(STAMPS)/eco.md5: FORCE $(OUT)/5_route.odb $(OUT)/5_route.spef flow/eco_repair_patch.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
-	$(call hash_inputs,$(ECO_FILL_REACH) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(DECAP_CELLS) $(FILL_CELLS) \
-		$(REPAIR_SETUP_ITERATIONS) $(MAX_REGISTER_FANOUT) $(DONT_USE) $(THREADS))
-
-$(OUT)/5_3_eco_repair.odb: $(STAMPS)/eco.md5
-	$(call run_stage,8_4_repair,$(OPENROAD) flow/eco_repair_patch.tcl)
-
-$(STAMPS)/eco_route.md5: FORCE $(OUT)/5_3_eco_repair.odb flow/eco_route_patch.tcl flow/lib.tcl
-	$(call hash_inputs,$(DETAILED_ROUTE_ITERATIONS) $(ECO_ROUTE_TRIES) $(THREADS))
-
-# With nothing repaired there is nothing to route, and the routed patch goes on as it is.
-$(OUT)/5_3_eco.odb: $(STAMPS)/eco_route.md5
-	@if grep -qx 'changed cells 0' $(REPORTS)/eco_repair.txt; then \
-		cp $(OUT)/5_3_eco_repair.odb $@; echo "8_5_route: nothing repaired, routed patch passed on"; \
-	else \
-		$(MAKE) --no-print-directory -f flow/eco.mk route-repair; \
-	fi
-
-.PHONY: route-repair
-route-repair:
-	$(call eco_route,5_3_eco_repair.odb,8_5_route,5_3_eco.odb)
-
-$(STAMPS)/eco2_extract.md5: FORCE $(OUT)/5_3_eco.odb flow/eco2_extract.tcl flow/lib.tcl
-	$(call hash_inputs,$(RCX_RULES))
-
-$(OUT)/5_3_eco.spef: $(STAMPS)/eco2_extract.md5
-	$(call run_stage,8_6_extract,$(OPENROAD) flow/eco2_extract.tcl)
-
-# Vt swaps, the same step as the block's own
+# Vt swaps mend setup, slew and hold without moving a wire, the same step as the block's own
 $(STAMPS)/eco_vt.md5: FORCE $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.spef flow/eco_vt.tcl flow/lib.tcl $(SDC_FUNC) constraints/common.tcl
 	$(call hash_inputs,$(ECO_VT_SETUP_MARGIN) $(DONT_USE) $(THREADS))
 
 $(OUT)/5_5_eco_vt.odb: $(STAMPS)/eco_vt.md5
-	$(call run_stage,8_7_vt,$(OPENROAD) flow/eco_vt.tcl)
+	$(call run_stage,8_5_vt,$(OPENROAD) flow/eco_vt.tcl)
 
 # final database, GDS and hand-off views, as for the block
 include flow/views.mk

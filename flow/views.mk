@@ -90,4 +90,5 @@ $(VIEW_DIR)/$(DESIGN_NAME).v: $(OUT)/6_final.v
 
 # The LEF and both timing models are committed in views/, and sign-off holds them equal to the ones just built.
 update-views: lef lib_ss lib_ff
+	@mkdir -p $(COMMITTED_VIEW_DIR)
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/

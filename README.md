@@ -82,12 +82,15 @@ is read where it lies under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model self-tests, the committed cases against a fresh generation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `bash .ci/run` | The test command: model self-tests, the committed cases against a fresh generation, `signoff run --only lock,design,bench,coverage,mutants`, the same model, cases and `lock,design,bench` for the ECO's patched copy, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan with scan flops and power grid, global placement, cloning, scan chains and repair into build/lohr_dof/ |
 | `make cts route eco final` | Clock trees, routing, the timing ECO stage, the final database and the GDS |
 | `make views` | Hand-off views in build/lohr_dof/views/: GDS, LEF, SS and FF Liberty, one SPEF (`lohr_dof_nominal.spef`, read at both corners), netlist, func and shift SDC, and the SS and FF clock-to-output reports |
 | `make update-views` | Copies the LEF and the two timing models into views/, where they are committed |
-| `make signoff` | Everything above, then `signoff run`, the floorplan check, the own checks and the scan shift simulation |
+| `make signoff` | Everything above, then `signoff run`, the floorplan check, the own checks and the scan shift simulation, and the same for the ECO of release 1.3 |
+| `make frame-count` | Release 1.3: applies eco/frame_count to a copy of the project in build/lohr_dof_frame_count/project and runs the ECO's stages on release 1.2's final database, to the final database, GDS and views in build/lohr_dof_frame_count/ |
+| `make frame-count-signoff` | `make frame-count`, then `signoff run` of signoff/lohr_dof_frame_count.toml in the patched copy, and the floorplan check, own checks and shift simulation on the ECO's database and netlist |
+| `make update-frame-count-views` | Copies the ECO's LEF and timing models into views/frame_count/ |
 | `make check` | Floorplan, scan chain and outline check of the placed block |
 | `make unit-area` | Cells and area by unit from a synthesis that keeps the hierarchy |
 | `make register-list` | Flops that the ordinary constant, merge and unused-logic passes would remove; fails if there is any |
@@ -107,7 +110,8 @@ is read where it lies under `$FLOW_HOME`.
 | flow/ | Tcl flow: synthesis, floorplan, power grid, placement, scan, clock tree, routing, finish, views |
 | checks/, scan/ | The project's own checks and the scan shift simulation |
 | signoff/ | Sign-off configuration, locked limits, IR feed points and the pending list |
-| views/ | The committed LEF and SS and FF timing models of the final layout |
+| views/ | The committed LEF and SS and FF timing models of the final layout, and of release 1.3 in views/frame_count/ |
+| eco/ | Functional ECOs as patches to the project: frame_count is release 1.3 |
 | doc/ | Specification (plan.rst), interface, integration notes and design review |
 | runs/ | Table of runs, run records and pictures |
 
