@@ -203,7 +203,7 @@ covers ran on the patched copy and on the ECO's database.
        gate feeds.
      - frames case (idle gaps of 300 to 602 cycles before TUSER beats), and
        the ECO's clock lines in its run record
-     - RESULT_ECO1
+     - passes on RTL, gate netlists and the ECO netlist (frames: starts after 300 to 602 idle cycles counted); the 16 count registers sit on free leaves clknet_leaf_83 to 87 of core_clk
    * - The incremental detailed route of this block had stopped with DRT-1231
        on untouched pins in two runs, and the timing ECO's workaround routes
        every wire again, which moves the clock trees where release 1.2 has
@@ -216,7 +216,7 @@ covers ran on the patched copy and on the ECO's database.
        off at both corners.
      - the ECO's run record (router lines, nets routed) and sign-off of the
        ECO configuration
-     - RESULT_ECO2
+     - the route of the changed nets alone stopped on DRT-1231 (delay_rd_data[154]_reg/SI, untouched); every wire routed from the guides, 0 violations; ECO sign-off passes setup (+5.7 ps) and hold (+20.3, +10.7, +2.8 ps) at SS, TT and FF
    * - The flow's ECO repair works to 10 ps margins on every path, lets
        resized cells move in legalization and can remove buffers, so start
        cells would move or go.
@@ -225,7 +225,7 @@ covers ran on the patched copy and on the ECO's database.
        footprints and removes no buffer, and only the patch's cells are
        legalized.
      - sign-off's frozen placement item and its cells_moved figure
-     - RESULT_ECO3
+     - frozen placement and clock tree pass: 209 cells added, 81 removed (all listed), 0 resized, 0 moved
    * - A core reset alone cleared the count but kept the configuration, so a
        driver that read FRAMES = 1000 and then wrote GAIN saw 1 after the
        reset and waited about 64,500 frames.
@@ -234,7 +234,7 @@ covers ran on the patched copy and on the ECO's database.
        synchronous reset, a timed path since the clocks are synchronous.
      - frames case (core reset between a GAIN write and the read, ctrl reset
        in mid-frame)
-     - RESULT_ECO4
+     - passes on RTL, gate netlists and the ECO netlist (frames: count kept across the core reset, cleared by the ctrl reset while frame 8 completes)
    * - One new flop in each chain added two hops of 200 um or more on the
        eastern chains, each on an SDFH QN net that also drives logic.
      - medium
@@ -242,4 +242,4 @@ covers ran on the patched copy and on the ECO's database.
        may then differ by up to 16 flops.
      - shift simulation through every chain on the ECO netlist, sign-off's
        slew items, chain lengths in the run record
-     - RESULT_ECO5
+     - shift simulation passes on the ECO netlist (16 chains, longest 731 flops, 1,526 cycles); hops 0.3 to 17.7 um; slew 0 pins over

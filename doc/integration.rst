@@ -537,9 +537,13 @@ following, and nothing else:
 
 * The register map gains FRAMES. Release 1.2 reads 0 at that address.
 * Ports, pins, outline, macro places and supply pins are those of release
-  1.2, and the LEF differs only in its obstructions. The views of release
-  1.3 are committed in views/frame_count.
-* CHAINS_LINE
-* TIMING_LINE
+  1.2, and the LEF is the same file. The timing models of release 1.3 are
+  committed in views/frame_count.
+* Chains 8 and 9 hold 731 and 723 flops, the others 719 or 720, so a shift
+  takes 1,526 cycles instead of 1,504.
+* Every wire was routed again, so the timing moved a little. The earliest
+  and latest clock-to-output stay within 15.1 ps of release 1.2's (the
+  latest ``s_axil_*`` output at SS moved most, from 552.0 to 567.1 ps), and
+  hold at FF inside the block is +2.8 ps.
 
 Release 1.2 is still built by ``make``, and its views stay in views/.

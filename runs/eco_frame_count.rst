@@ -78,17 +78,76 @@ again from its guides, as the timing ECO of release 1.1 does
 (``ECO_ROUTE_INCREMENTAL = 0``). The retry stays in the stage for an
 incremental run.
 
-ROUTE_RESULT
+The route from the guides laid 72,865 nets in 75 minutes and 7 passes
+(20,118, 2,106 and then fewer violations, 0 at the end)::
+
+    nets routed 72865, wires taken out 72460, router violations 0
+
+The extraction then showed why the SPEF of the first views missed the new
+registers: the patch had created them with plain brackets in their names,
+where the database escapes them, so the SPEF reader found no instance
+``frame_count\[15\]_reg``. A names stage after the route now escapes them.
+The Vt-swap step found nothing to mend::
+
+    after the timing ECO, slow setup 5.7 ps hold 19.8 ps, fast hold 2.8 ps, slew violators 0
+    after 0 Vt swaps, slow setup 5.7 ps hold 19.8 ps, fast hold 2.8 ps, slew violators 0
 
 Timing and sign-off
 ===================
 
-SIGNOFF_RESULT
+``signoff run signoff/lohr_dof_frame_count.toml --record`` in the patched
+copy gave ``SIGNOFF PASS lohr_dof_frame_count: 29 passed``, with lock,
+antenna, levels, faults and record not applicable, and the ``--release``
+run that followed gave ``SIGNOFF PASS lohr_dof_frame_count: 30 passed``
+(runs/release_1.3.rst). The frozen check keeps
+ports, pins, pin order, outline, placement and clock tree::
+
+    frozen: ports, pins, pin_order, outline, placement, clock_tree 0 changes; 0 except names that match no change
+    cells_added 209, cells_removed 81, cells_resized 0, cells_moved 0, nets_rerouted 28235
+
+The 209 added cells are the patch's 177 gates and 16 registers and 16
+repair buffers. The 81 removed cells are the old read-data cones, each
+listed. No start cell moved. Because every wire was routed again, 28,235
+nets changed their routes, against the 405 nets whose pins changed (of
+73,064 in release 1.2). The worst paths did not move::
+
+    setup/func/SS 0.00569 ns, u_pyramid.l2_vertical_reg/QN to u_pyramid.p2_word[46]_reg/D
+    hold/func/SS 0.0203 ns, taps1[126]_reg/QN to delay_rd_data[356]_reg/SI
+    hold/func/TT 0.010738 ns, u_coarse3.macro_addr[4]_reg/QN to u_sequencer.weight_pixel[5]_reg/SI
+
+Mutants on the patched RTL caught 29 of 30 (96.7%) and 18 of 20 in control
+logic (90%). The three survivors are three of the four mutants of release 1.2
+in unchanged pyramid logic, each shown there to change no output
+(runs/area_recovery.rst). The floorplan check, the seven own checks and the
+shift simulation (16 chains, 1,526 cycles) pass on the ECO's database and
+netlist.
 
 Before and after
 ================
 
-BEFORE_AFTER
+=============================  =====================  =====================
+Figure                         Release 1.2 (full-5)   Release 1.3
+=============================  =====================  =====================
+registers at synthesis         11,043                 11,059
+cells, final                   71,812                 71,940
+cell area (um2)                10,521.8               10,538.0
+nets routed again              \-                     28,235 (405 changed)
+setup at SS                    +12.2 ps               +5.7 ps
+hold at SS, TT, FF             +21.0, +13.3, +3.6 ps  +20.3, +10.7, +2.8 ps
+worst slew at SS               312.0 ps               305.9 ps
+port-register skew (SS)        26.5 ps                26.2 ps func, 31.9 shift
+clock slew at TT               42.9 ps                42.8 ps
+power (TT, estimate)           77.5 mW                77.5 mW
+IR drop                        1.46%                  1.46%
+SLVT share                     7.81%                  7.80%
+scan chains (flops)            7 of 720, 9 of 719     7 of 720, 7 of 719,
+                                                      723, 731
+shift cycles                   1,504                  1,526
+=============================  =====================  =====================
+
+The setup figure at SS fell by 6.5 ps on a pyramid path that the patch does
+not touch, because routing every wire again moved its wires. That is the
+cost the plan's review named for a route of every wire.
 
 Metal-only version
 ==================
@@ -104,4 +163,11 @@ them. The patch would then only rewire them on the upper metals.
 Unchecked
 =========
 
-UNCHECKED
+* The route of the changed nets alone was not made to work. Its retry after
+  DRT-1231 is in the stage but was not run to the end on this patch, so
+  whether it converges is open.
+* ``make signoff`` was not run from a clean checkout for this release. The
+  figures come from the ECO's own stages and sign-off on a copy of full-5's
+  build, and the release record says which runs gave them.
+* The drc deck covers only the windows that the check draws (111 of 551).
+* SRAM timing and power are estimates from the typical-only model.

@@ -20,3 +20,5 @@ full-3-eco-clean,678ee66,whole make signoff from a clean clone and release run,0
 full-4,175c051,whole make signoff from a clean clone,-14.7 at global route; 7.8 routed,-47.3 at global route,-6.2 routed at FF,0 at global route,0,8462 at synthesis,RTL with only informative register bits (11043 flops); starting utilization 52.57%; 2244 hold buffers; ECO route 0 violations; FF hold -8.1 ps on two delay write-data registers after the ECO
 full-4-vt,fbbcb91,Vt swaps for hold and whole sign-off,6.7,0.0,1.4,0 at global route,0 (sign-off drc pass),8462 at synthesis,4 Vt swaps to slower flavours mend FF hold; signoff fails rtl (94 u_fill.up registers through an unpaired clone) and rebuilt (views of release 1.1 kept); own clock-tree check 60.0 ps over 44.4
 full-5,3b6117d,whole make signoff from clean clones (bb0a3f2 to the Vt-swap step; 90be3e8 and 3b6117d from it),-15.7 at global route; 12.2 routed,-51.9 at global route,3.6,0 at global route,0 (sign-off drc pass),8462 at synthesis,late-subtree step in the tree stage (own clock-tree check 31.8 ps from the mean); fill_pair[0] not cloned (rtl proves 11518 of 11518); 2 Vt swaps of scan flops clear the last slew pins; signoff fails only rebuilt before the views are committed
+eco-frame-count-incremental,773c468,incremental detailed route of the 405 changed nets,not timed,not timed,not timed,not read,1033 after pass 2,10538 placed,stopped in pass 3 with DRT-1231 on delay_rd_data[154]_reg/SI (untouched) after 2099 and 1033 violations; the router computes access points only for the pins of the nets it routes
+eco-frame-count,40eee11,functional ECO of full-5 (FRAMES) to sign-off,5.7,0.0,2.8,not read,0 (sign-off drc pass),10538 placed,cones from generic netlists (16 changed + 16 new registers); 177 gates 16 flops 16 repair buffers added and 81 removed with no start cell moved; incremental route stopped on DRT-1231 so every wire routed from the guides (28235 nets changed routes); signoff PASS on both configurations

@@ -17,6 +17,17 @@ that carry data (runs/area_recovery.rst), at the frozen outline. The views
 in views/ come from it. Release 1.1 (runs/release_1.1.rst, run full-3-eco)
 and release 1.0 (runs/release_1.0.rst) came before it.
 
+Release 1.3 adds the read-only FRAMES register (doc/interface.rst,
+Registers) as a functional ECO on release 1.2's final database: run
+eco-frame-count (runs/eco_frame_count.rst, runs/release_1.3.rst, tag v1.3).
+`make` still builds release 1.2, and `make frame-count` applies
+eco/frame_count to a copy of the project and runs the ECO's own stages on
+that database. Release 1.3 is signed off by `signoff run` of
+signoff/lohr_dof_frame_count.toml (SIGNOFF PASS, 30 passed with `--release`),
+and its own checks and shift simulation pass, with the flow of commit 40eee11.
+These ran on a copy of full-5's build rather than as one `make signoff` from
+a clean checkout.
+
 ![Final layout of run full-5, cells coloured by unit](runs/full-5_layout.png)
 
 The picture shows run full-5 without its wiring. The eight SRAMs stand in
@@ -62,6 +73,22 @@ Figures come from run full-5 and the sign-off of release 1.2 on it
 | Static IR drop | at most 2.5% per rail | 1.46% on VSS, 1.16% on VDD | met |
 | Power | reported | 77.5 mW at TT, with the SRAMs' typical model (estimate) | reported |
 | Hand-off views | built from the final database, committed ones equal to a fresh build | `signoff` rebuilt passes on commit 16ea234 | met |
+
+### Release 1.3 (ECO eco-frame-count)
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| Bench on patched RTL and both netlists | all runs pass | 12 of 12 runs (two new for FRAMES), gatesim 20 of 20 items | met |
+| Cells moved | 0 beyond the listed | 0; 209 added (the patch's 193 and 16 repair buffers), 81 removed (all listed) | met |
+| Nets routed again | reported | 28,235 of 73,064 (every wire from its guides; 405 changed nets) | reported |
+| Incremental route | the changed nets only | stopped on DRT-1231 at an untouched SI pin in its third pass | missed, fallback used |
+| Setup at SS | 0 | +5.7 ps | met |
+| Hold at SS, TT, FF | 0 | +20.3, +10.7, +2.8 ps | met |
+| Slew, port skew, clock slew | 320 ps, 44.4 ps, 60 ps | 305.9, 26.2, 42.8 ps | met |
+| IR drop, power | 2.5%, reported | 1.46%, 77.5 mW (estimate) | met |
+| Mutants, coverage on patched RTL | 85%, 70%; 90% | 96.7%, 90%; 100%, 100% | met |
+| Scan | 16 chains, hops at most about 30 um | 16 chains of 719 to 731 flops, hops 0.3 to 17.7 um, 1,526 shift cycles | met |
+| Own checks, floorplan check, four-state | pass | 7 of 7 (4 FRAMES reads known after resets), floorplan passed | met |
 
 The clock-tree figures come from the own check (checks/clock_trees.tcl) on
 the final database, extracted as sign-off extracts it and timed at SS. A
@@ -116,6 +143,13 @@ is read where it lies under `$FLOW_HOME`.
 | runs/ | Table of runs, run records and pictures |
 
 ## Known weaknesses
+
+- Release 1.3's route of the changed nets alone stopped with DRT-1231, so
+  the ECO routes every wire again (28,235 nets changed routes), which moved
+  setup at SS from +12.2 to +5.7 ps and FF hold from +3.6 to +2.8 ps on paths
+  the patch does not touch (runs/eco_frame_count.rst).
+- Release 1.3 was signed off on a copy of full-5's build, not by one `make
+  signoff` from a clean checkout.
 
 - Hold at FF closes with 3.6 ps to spare in full-5, on a write-data path
   into `u_delay_bank3`.
