@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the placed block
+# Floorplan, scan and supply targets on the placed block
 
 source flow/lib.tcl
 # The placed block by default; an ECO checks its final database.
@@ -339,6 +339,31 @@ if {$chained != [llength $scan_flops]} {
 set spread $::env(SCAN_CHAIN_SPREAD)
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $spread} {
     miss "chain lengths differ by more than $spread flops"
+}
+
+# supply pins
+# Every power and ground pin, macros and taps included, must sit on a net of its own kind.
+set open_supplies {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ne "POWER" && $kind ne "GROUND"} {
+            continue
+        }
+        incr supply_pins
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+puts "supply pins: $supply_pins, without a supply net [llength $open_supplies]"
+if {$supply_pins == 0} {
+    miss "no supply pins found"
+}
+if {[llength $open_supplies]} {
+    miss "[llength $open_supplies] supply pins without a supply net, first [join [lrange $open_supplies 0 4] {, }]"
 }
 
 if {[llength $misses]} {

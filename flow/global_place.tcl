@@ -223,4 +223,7 @@ estimate_parasitics -placement
 puts "after global placement"
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# Cells made after the floorplan's global_connect (the port buffers here) have open supply pins until it runs again.
+global_connect
 write_db $::env(RESULTS)/3_1_global_place.odb

@@ -202,4 +202,6 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
+# supplies of the clones, scan cells and repair buffers
+global_connect
 write_db $::env(RESULTS)/3_place.odb
