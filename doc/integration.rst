@@ -183,32 +183,34 @@ domain. Each must be driven by the chip's reset controller in step with its
 own clock, arriving at 10% of its period (88.9 ps for core, 177.8 ps for
 ctrl), and the clocks must run while a reset is low. Either reset can be
 asserted alone. ``s_axis_tready`` is its register ANDed with ``core_rst_n``,
-and AWREADY, WREADY and ARREADY are ANDed with ``ctrl_rst_n``, so no
-handshake completes at an edge where its reset is sampled low. What each
-reset does is specified in the interface document (Lohr-DOF interface,
-sections Resets and Where requests meet):
+and AWREADY, WREADY and ARREADY are ANDed with ``ctrl_rst_n``, so no input
+stream, AW, W or AR handshake completes at an edge where its reset is sampled
+low. What each reset does is specified in the interface document (Lohr-DOF
+interface, sections Resets and Where requests meet):
 
 =============  =======================================  ========================================
 Reset          Effect                                   First access after it
 =============  =======================================  ========================================
 core alone     The frame is abandoned. Output           A beat offered in the first cycle after
                transfers after the first reset edge     the reset is accepted at the first edge
-               are dropped, and TREADY and              that samples ``core_rst_n`` high. It is
-               ``m_axis_tvalid`` stay low. The input    discarded unless it carries TUSER, and a
-               side returns to IDLE and the sticky      TUSER beat starts a frame whose first
-               status bits clear. The registers keep    output comes 2,762 edges later.
-               their values, and a register write in
-               progress completes.
+               are dropped. TREADY is low while the     that samples ``core_rst_n`` high. It is
+               reset is, and ``m_axis_tvalid`` from     discarded unless it carries TUSER, and a
+               the cycle after the first reset edge.    TUSER beat starts a frame whose first
+               The input side returns to IDLE and the   output comes 2,762 edges later.
+               sticky status bits clear. The registers
+               keep their values, and a register write
+               in progress completes.
 ctrl alone     Every register returns to its reset      An AXI4-Lite request in the first cycle
-               value, and AWREADY, WREADY, ARREADY,     after the reset is accepted at the first
-               BVALID and RVALID stay low. An           ctrl edge that samples ``ctrl_rst_n``
-               outstanding response is dropped. The     high.
-               core finishes its frame on its copy of
-               the configuration and keeps the status
-               bits.
+               value, and AWREADY, WREADY and ARREADY   after the reset is accepted at the first
+               stay low. BVALID and RVALID are low      ctrl edge that samples ``ctrl_rst_n``
+               from the cycle after the first reset     high.
+               edge. An outstanding response is
+               dropped. The core finishes its frame on
+               its copy of the configuration and keeps
+               the status bits.
 both           The frame is abandoned, the registers    Each port as above. A frame that starts
-               return to their reset values and the     before the registers are written runs
-               status bits clear.                       on the reset values.
+               return to their reset values and the     before the registers are written runs on
+               status bits clear.                       the reset values.
 =============  =======================================  ========================================
 
 Because a dropped response would leave the AXI4-Lite master waiting forever,

@@ -135,14 +135,18 @@ consecutive beats followed by 32 cycles with TVALID low.
 ``m_axis_tlast`` is high on x = 127 of every row. ``m_axis_tuser`` is high on
 pixel (0, 0) of stripe 0 of a frame. Every slot of RUN produces its core
 pixels, so a stripe always gives H x 128 output beats unless it is abandoned.
-Uncovered pixels come out black. The sink must take every beat.
+A pixel whose blended alpha is 0 comes out black. An uncovered pixel with
+covered pixels near it is filled from the coarser levels. The sink must take
+every beat.
 
 
 Errors
 ======
 
-The block never waits inside a stripe. It goes on by its own counters and
-realigns at the next stripe or frame.
+The block never waits inside a stripe. It goes on by its own counters, and
+after an underrun it realigns at the next stripe. After a TLAST error the
+later stripes of the frame are shifted by whole rows, and the next TUSER beat
+realigns.
 
 =============================================  ==================================================================  ==========
 Case                                           Behaviour                                                           Status bit
@@ -173,7 +177,8 @@ Registers
 
 The register bus is AXI4-Lite on ``ctrl_clk`` with an 8-bit byte address and
 32-bit data. Every response is OKAY. Unused bits read 0, and other addresses
-read 0 and ignore writes. A byte whose strobe is 0 keeps its old value.
+read 0 and ignore writes. An address that is not a multiple of 4 is such
+another address. A byte whose strobe is 0 keeps its old value.
 
 =======  ========  ==========  ======  ============  =====================================================
 Address  Name      Bits        Access  Reset         Content
@@ -192,33 +197,49 @@ Address  Name      Bits        Access  Reset         Content
 The reset geometry is 30 stripes of 2160 rows. The three error bits of STATUS
 are sticky and cleared by writing 1. BUSY is read only and high while the
 input side is not in IDLE, from the edge that accepts a frame's TUSER beat to
-the end of its last stripe's drain. The status bits are core-domain registers
-read directly on the ctrl side, since the clocks are synchronous.
+the end of its last stripe's drain or, when the last stripe is short of
+TLASTs, until DISCARD ends. The status bits are core-domain registers read
+directly on the ctrl side, since the clocks are synchronous.
+
+A sticky bit is set at the core edge after the edge of its event: the slot's
+edge for UNDERRUN and TLAST_ERR, and the edge that accepts the TUSER beat for
+TUSER_ERR. For example, an underrun at slot edge e sets UNDERRUN at core edge
+e+1, so a read whose AR handshake is at a ctrl edge of e+2 or later returns
+it. A write of 1 clears the bit at the first core edge after the ctrl edge at
+which the write lands. A bit that is set at that same core edge stays 1.
 
 Every register is copied into the core at the edge that accepts a frame's
 TUSER beat, with the values it held before that edge. A write during a frame
 takes effect in the next frame.
 
-FRAMES was added in release 1.3, so that a driver can tell which frame first
-used its write. It counts the TUSER beats that the input accepts, which are the
-frame starts that copy the configuration, and this includes a TUSER beat that
+FRAMES counts the TUSER beats that the input accepts, which are the frame
+starts that copy the configuration, and this includes a TUSER beat that
 abandons a frame. A beat that is not accepted is not counted. The count steps
 at the core edge after the edge that accepts the beat and wraps from 65535 to
 0. It is a core-domain register read directly on the ctrl side, like the
 status bits. With core edges numbered so that the ctrl edge of a read's AR
 handshake is core edge m, the read sees every TUSER beat accepted at core edge
-m-2 or earlier and none accepted later. Release 1.2
-reads 0 at 0x20. Only a ctrl reset clears the count, so a driver that takes
-differences of two reads modulo 65536 is not misled by a core reset between
-them.
+m-2 or earlier and none accepted later. Release 1.2 reads 0 at 0x20. Only a
+ctrl reset clears the count, so a driver that takes differences of two reads
+modulo 65536 is not misled by a core reset between them.
+
+To find the first frame that uses a write, a driver reads FRAMES before the
+write (f0) and again after its response (f1). If both reads return f, frame
+f+1 is the first to use the write. If they differ, it is one of frames f0+1 to
+f1+1.
 
 AWREADY, WREADY and ARREADY are registers ANDed with ``ctrl_rst_n``. They are
 1 after reset and while idle. AW and W can be handshaken together or in
 either order. The register takes its new value at the ctrl edge of the later
 of the two handshakes, and BVALID is high after that edge until BREADY. A read
 returns the value that the register held before the edge of its AR
-handshake, with RVALID high until RREADY. One write and one read can be in progress at once, and a second
-write or read is not accepted before the first one's response handshake.
+handshake. RVALID is high from the ctrl cycle after the AR handshake until
+RREADY. One write and one read can be in progress at once. AWREADY falls
+after the AW handshake and WREADY after the W handshake, and both rise in the
+ctrl cycle after the B handshake. ARREADY falls after the AR handshake and
+rises in the ctrl cycle after the R handshake. So the next request of a kind
+is accepted at the ctrl edge after the previous response handshake at the
+earliest.
 
 
 Resets
@@ -227,17 +248,20 @@ Resets
 Each domain can be reset alone, and no port accepts a transfer while the
 logic behind it is in reset.
 
-A core reset (``core_rst_n`` sampled low at edge n) abandons the frame.
-Output transfers at edges n+1 and later are dropped, and TREADY and
-``m_axis_tvalid`` stay low while the reset lasts. The input side returns to
-IDLE and the sticky status bits clear. The registers keep their values, FRAMES
-included (release 1.3). After
-the reset the block waits for the next TUSER beat, and beats without TUSER are
-accepted and discarded, as in IDLE. This also covers a source that carries on
-mid-frame across the reset.
+A core reset (``core_rst_n`` sampled low at edge n) abandons the frame. Output
+transfers at edges n+1 and later are dropped. TREADY is low in every cycle in
+which ``core_rst_n`` is low. ``m_axis_tvalid`` is low from the cycle after
+edge n until the reset ends, so the pixel due at edge n is still transferred.
+The input side returns to IDLE and the sticky status bits clear. The registers
+keep their values, FRAMES included (release 1.3). After the reset the block
+waits for the next TUSER beat, and beats without TUSER are accepted and
+discarded, as in IDLE. This also covers a source that carries on mid-frame
+across the reset.
 
 A ctrl reset returns every register to its reset value and holds AWREADY,
-WREADY, ARREADY, BVALID and RVALID low. A response still outstanding is
+WREADY and ARREADY low. BVALID and RVALID are low from the cycle after the
+first ctrl edge that samples ``ctrl_rst_n`` low. A B or R handshake can still
+complete at that edge. A response still outstanding after it is
 dropped, so the bus master must be reset together with ``ctrl_rst_n``. The
 core goes on with its frame on the copied configuration, and the status bits
 are kept. A frame that starts after a ctrl reset takes the reset values.
@@ -260,7 +284,6 @@ Case                                                   Outcome
 register write at the edge that copies the registers   the frame gets the old value and the next frame the new one
 ctrl reset at the edge that copies the registers       the frame gets the old values and the next frame the reset values
 read and write of one register at the same edge        the read returns the old value
-status bit set and cleared in the same core cycle      the set wins and the bit stays 1
 AW before W, W before AW, or both together             order is free, the write lands at the later handshake's edge
 write and read in progress at once                     order is free, except a read of the register being written
 beat offered in a cycle with ``core_rst_n`` low        not accepted, TREADY is low
@@ -284,11 +307,3 @@ For the TUSER beat held in DRAIN, the state after the drain decides. After
 the frame's last stripe it is IDLE and the frame starts without a status bit.
 Otherwise it is WAIT, and the remaining stripes of the old frame are
 abandoned with TUSER_ERR.
-
-
-Open items
-==========
-
-* The core edge at which a write of 1 to a STATUS bit clears it. It is
-  either the ctrl edge that completes the write or the core edges of the
-  ctrl cycle after it. A set in that window is not covered by the rule above.

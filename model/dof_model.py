@@ -52,7 +52,8 @@ END_EVENT = 4
 # A write started by the bench in the ctrl cycle that begins at core cycle c
 # (AWVALID and WVALID raised just after edge c) meets AWREADY and WREADY, which
 # idle high and reset to 1, at the next ctrl edge c + 2. The register takes its
-# new value at that edge, and so does the W1C clear of STATUS.
+# new value at that edge. A STATUS clear reaches the core-domain bits one core
+# edge later.
 WRITE_DELAY = 2
 
 
@@ -151,6 +152,8 @@ def simulate_ports(beats, events, write_list, trace_states=False):
     core_low, ctrl_low, write_at, end = expand_events(events)
     registers = dict(RESET_VALUES)
     sticky = 0
+    set_pending = 0
+    clear_pending = 0
     state = IDLE
     tready_reg = 1
     stripe = None
@@ -260,7 +263,14 @@ def simulate_ports(beats, events, write_list, trace_states=False):
                     clear = data & 7
                 elif address in WRITE_MASKS:
                     registers[address] = data & WRITE_MASKS[address]
-        sticky = (sticky & ~clear) | set_now
+
+        # status bits
+        # Set at the core edge after the event, and cleared at the core edge after the write's ctrl edge,
+        # where a set at that edge wins. A core reset drops both.
+        if edge not in core_low:
+            sticky = (sticky & ~clear_pending) | set_pending
+        set_pending = set_now
+        clear_pending = clear
 
         if trace_states:
             state_trace.append((state, tready_reg))

@@ -17,7 +17,7 @@ import dof_arith  # noqa: E402
 import schedule  # noqa: E402
 from dof_arith import SEED, depth_weight, level_select, normalize, stripe_outputs  # noqa: E402
 from dof_model import (  # noqa: E402
-    CORE_RESET_EVENT, DRAIN, END_EVENT, GEOMETRY, LATENCY, TLAST_ERR, TUSER_ERR, UNDERRUN,
+    CORE_RESET_EVENT, DRAIN, END_EVENT, GEOMETRY, LATENCY, STATUS, TLAST_ERR, TUSER_ERR, UNDERRUN,
     WRITE_EVENT, Beat, Config, expected_outputs, simulate_ports,
 )
 from gen_cases import fill_limit_alpha  # noqa: E402
@@ -251,6 +251,29 @@ def test_underrun_and_tlast():
     assert result.status == UNDERRUN | TLAST_ERR
     assert result.accept[-1] == 10 + 320
     assert result.stripes[0].covered.sum() == 319
+
+
+def test_status_timing():
+    beats = stream(2, first_gap=10)
+    beats[200].gap = 1
+    underrun_edge = 10 + 200
+    clear_writes = [(STATUS, UNDERRUN)]
+
+    def status_after(edge, write_cycle=None):
+        extra = [] if write_cycle is None else [(write_cycle, WRITE_EVENT, 1)]
+        events, geometry = geometry_events(1, 2, edge, extra)
+        return simulate_ports(beats, events, geometry + clear_writes).status & UNDERRUN
+
+    # set at the core edge after the underrun slot
+    assert not status_after(underrun_edge)
+    assert status_after(underrun_edge + 1)
+
+    # a write of 1 that lands at ctrl edge 400 clears at core edge 401
+    assert status_after(400, write_cycle=398)
+    assert not status_after(401, write_cycle=398)
+
+    # a clear that lands at the underrun slot reaches the bit at the edge that sets it, and the set wins
+    assert status_after(underrun_edge + 1, write_cycle=underrun_edge - 2)
 
 
 def test_core_reset_and_first_beat_after():
