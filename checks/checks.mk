@@ -77,8 +77,10 @@ four_state:
 #   make utilization UTILIZATION_ODB=build/lohr_dof/3_place.odb
 #   make clock_trees CLOCK_ODB=build/lohr_dof/3_place.odb
 #   make four_state FOUR_STATE_RTL_DIR=build/lohr_dof/checks/bad/unreset
+#   make check FLOORPLAN_ODB=build/lohr_dof/checks/bad/open_supply.odb
 # The stage table lists the delay stage composite.s1 as arithmetic, the netlist has every cell in SLVT,
-# and the two RTL copies have five more output stages (21 cycles) and an unreset composite valid pipeline.
+# the two RTL copies have five more output stages (21 cycles) and an unreset composite valid pipeline, and
+# the placed database has one port buffer's VDD pin without a net.
 BAD_INPUTS = $(CHECK_BUILD)/bad
 
 bad-inputs:
@@ -91,3 +93,4 @@ bad-inputs:
 	patch -s -d $(BAD_INPUTS)/lengthened -p1 < tests/cases/own_checks/lengthened_output.patch
 	cp $(RTL_FILES) $(BAD_INPUTS)/unreset/
 	patch -s -d $(BAD_INPUTS)/unreset -p1 < tests/cases/own_checks/valid_reset_dropped.patch
+	BAD_SUPPLY_ODB=$(BAD_INPUTS)/open_supply.odb $(OPENROAD) tests/cases/own_checks/open_supply.tcl
