@@ -1059,6 +1059,13 @@ whole core, a macro grid of M5 straps over the SRAMs' M4 supply pins, and M7
 and M8 top straps. The M8 straps are the block's supply pins, and the chip's
 M9 grid drops onto them.
 
+OpenROAD does not connect a cell made after ``global_connect`` to a supply
+net, so every stage that makes cells (the floorplan with its scan flops,
+global placement with the port buffers, placement with the clones, scan
+cells and repair buffers, the clock tree, routing and the ECOs) runs it again
+before it writes its database. The floorplan check fails on any power or
+ground pin, of a macro or tap cell too, that is not on a supply net.
+
 Static IR drop is at most 2.5% on each rail. The block is flat, so that is its
 whole budget. The analysis feeds each rail only at the crossings of the
 chip's M9 grid, at the pitch stated in the integration notes, with the block's

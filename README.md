@@ -122,7 +122,7 @@ is read where it lies under `$FLOW_HOME`.
 | `make frame-count` | Release 1.3: applies eco/frame_count to a copy of the project in build/lohr_dof_frame_count/project and runs the ECO's stages on release 1.2's final database, to the final database, GDS and views in build/lohr_dof_frame_count/ |
 | `make frame-count-signoff` | `make frame-count`, then `signoff run` of signoff/lohr_dof_frame_count.toml in the patched copy, and the floorplan check, own checks and shift simulation on the ECO's database and netlist |
 | `make update-frame-count-views` | Copies the ECO's LEF and timing models into views/frame_count/ |
-| `make check` | Floorplan, scan chain and outline check of the placed block |
+| `make check` | Floorplan, scan chain, outline and supply-pin check of the placed block |
 | `make unit-area` | Cells and area by unit from a synthesis that keeps the hierarchy |
 | `make register-list` | Flops that the ordinary constant, merge and unused-logic passes would remove; fails if there is any |
 | `make own-checks` | Stage usage, compositing depth, SLVT share, register fanout, utilization, clock trees, four-state reset simulation |
