@@ -158,14 +158,24 @@ $(OUT)/5_5_eco_vt.odb: $(STAMPS)/eco_vt.md5
 include flow/views.mk
 
 # checks on the ECO's database and netlist, with the patched copy's own checks and scan bench
-eco-checks: eco-check-floorplan eco-own-checks eco-scan-check
+# Each part runs even when an earlier one fails.
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -f flow/eco.mk eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -f flow/eco.mk eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory -f flow/eco.mk eco-scan-check || status=1; \
+	exit $$status
 
 eco-check-floorplan:
 	FLOORPLAN_ODB=$(OUT)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl
 
+# Every input is named, because the main Makefile exports its own defaults (relative to the checkout) when
+# make signoff runs this.
 eco-own-checks:
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) own-checks OUT=$(abspath $(OUT)) \
-		STAGE_ODB=$(abspath $(OUT))/6_final.odb UTILIZATION_ODB=$(abspath $(BASE_OUT))/2_floorplan.odb
+		STAGE_ODB=$(abspath $(OUT))/6_final.odb UTILIZATION_ODB=$(abspath $(BASE_OUT))/2_floorplan.odb \
+		SLVT_DESIGN=$(abspath $(OUT))/6_final.odb FANOUT_ODB=$(abspath $(OUT))/6_final.odb \
+		CLOCK_ODB=$(abspath $(OUT))/6_final.odb
 
 eco-scan-check:
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) scan-check OUT=$(abspath $(OUT)) SCAN_NETLIST=$(abspath $(OUT))/6_final.v
