@@ -29,3 +29,5 @@ eco-frame-count-held-3,39e2703,held-wire route with brackets and layers mended t
 eco-frame-count-held-4,working tree,held-wire route with wires over new cells released to sign-off,10.6,0.0,3.3,not read,145 at sign-off routing (89 drc),10538 placed,544 nets routed in 2 rounds (130 released over new cells); nets_rerouted 606; lvs passes; corner-spacing and end-of-line rules against held wires unchecked by the router; pyramid path back to +13.1 ps
 eco-frame-count-held-5,3b4b990,held-wire route with drt::check_drc after each round,not timed,not timed,not timed,not read,157 then 144 then 124 by the checker after rounds 1 to 3,10538 placed,each round's new wires broke the same rules against other held wires; stopped after round 3; the route of every wire stays the default
 clean-eco-1,4ec99e2,make final views in a clean clone into an empty build folder,not timed,not timed,not timed,not read,not routed,not read,synthesis to global route done; the base detailed route was ended by the kernel for memory in its third pass when a second detailed route started beside it; resumed later from the global route for a later session
+supply-place,61b11d6,placement against the flow of 3006e68,-19.8,-562.6,not read,not routed,not routed,8462 at synthesis,global_connect after global placement and placement: 10060 supply pins without a net with the flow of 3006e68 and 0 with this one; every instance and signal net placed the same; floorplan check fails on the old database and on one VDD pin taken off its net
+clean-eco-2,61b11d6,whole make signoff of both levels from a clean clone into an empty build folder,12.2 (ECO 5.7),0.0,3.6 (ECO 2.8),0 at global route,0 (sign-off drc pass at both levels),8462 at synthesis,release 1.2 and the release 1.3 ECO rebuilt with byte-identical LEF and timing models and unchanged recorded figures; SIGNOFF PASS at both levels; base own checks floorplan check and shift simulation pass; three ECO own checks failed on exported base paths (mended in e581560 and passed on the same build)

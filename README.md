@@ -9,13 +9,15 @@ its coverage. The latency is fixed at 2,746 core cycles. It is a flat hard
 macro, `lohr_dof`, on ASAP7 at 1.125 GHz with eight single-port SRAMs.
 
 The block is **signed off** as release 1.2 (runs/release_1.2.rst, tag
-v1.2): `make signoff` from a clean clone of commit 16ea234 gives SIGNOFF
-PASS, and every own check, the floorplan check and the scan shift
-simulation pass. The layout is run full-5 (runs/full-5.rst), which lays
-out the RTL of commit 175c051, in which every register holds only the bits
-that carry data (runs/area_recovery.rst), at the frozen outline. The views
-in views/ come from it. Release 1.1 (runs/release_1.1.rst, run full-3-eco)
-and release 1.0 (runs/release_1.0.rst) came before it.
+v1.2). The layout is run full-5 (runs/full-5.rst), which lays out the RTL
+of commit 175c051, in which every register holds only the bits that carry
+data (runs/area_recovery.rst), at the frozen outline. The views in views/
+come from it. `make signoff` from a clean clone of commit 61b11d6 (run
+clean-eco-2, runs/supply_connect.rst) built it again into an empty build
+folder and gives SIGNOFF PASS, every own check, the floorplan check and
+the scan shift simulation pass, and the LEF and timing models it wrote
+equal the committed ones byte for byte. Release 1.1 (runs/release_1.1.rst,
+run full-3-eco) and release 1.0 (runs/release_1.0.rst) came before it.
 
 Release 1.3 adds the read-only FRAMES register (doc/interface.rst,
 Registers) as a functional ECO on release 1.2's final database: run
@@ -25,8 +27,13 @@ eco/frame_count to a copy of the project and runs the ECO's own stages on
 that database. Release 1.3 is signed off by `signoff run` of
 signoff/lohr_dof_frame_count.toml (SIGNOFF PASS, 30 passed with `--release`),
 and its own checks and shift simulation pass, with the flow of commit 40eee11.
-These ran on a copy of full-5's build rather than as one `make signoff` from
-a clean checkout. A route of the changed nets alone, with every other wire
+The `make signoff` of run clean-eco-2 (commit 61b11d6) rebuilt it after
+release 1.2 from the same clean checkout, with SIGNOFF PASS and
+views/frame_count equal to the build. In that run three of the ECO's own
+checks failed because they were given the base's database paths, and the
+shift simulation did not run. With the inputs named (commit e581560) the
+ECO's checks ran again on the same build and passed, but a whole `make
+signoff` with that change has not run (signoff/pending). A route of the changed nets alone, with every other wire
 held where release 1.2 laid it, is in the ECO's route stage
 (`ECO_ROUTE_METHOD = held`) but does not pass sign-off yet, so release 1.3's
 route of every wire stays (runs/eco_frame_count.rst, Route with held
@@ -44,7 +51,8 @@ middle), and the compositor at the east end feeds the output pins.
 ## Targets and results
 
 Figures come from run full-5 and the sign-off of release 1.2 on it
-(commit 16ea234). The release 1.1 figures are in runs/release_1.1.rst.
+(commit 16ea234). Run clean-eco-2 (commit 61b11d6) gave the same figures.
+The release 1.1 figures are in runs/release_1.1.rst.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -156,11 +164,6 @@ is read where it lies under `$FLOW_HOME`.
   ps), but the router does not check corner spacing and end-of-line rules
   against held wires, and sign-off found 145 such violations. Both stay in
   signoff/pending (runs/eco_frame_count.rst).
-- Release 1.3 was signed off on a copy of full-5's build, not by one `make
-  signoff` from a clean checkout. A clean run was started and its base
-  detailed route was ended by the kernel for memory, when a second detailed
-  route started beside it; each takes 12 to 34 GB of the machine's 47.
-
 - Hold at FF closes with 3.6 ps to spare in full-5, on a write-data path
   into `u_delay_bank3`.
 - Placement puts the delay banks' write-data registers outside their
