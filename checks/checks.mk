@@ -79,7 +79,7 @@ four_state:
 #   make four_state FOUR_STATE_RTL_DIR=build/lohr_dof/checks/bad/unreset
 #   make check FLOORPLAN_ODB=build/lohr_dof/checks/bad/open_supply.odb
 # The stage table lists the delay stage composite.s1 as arithmetic, the netlist has every cell in SLVT,
-# the two RTL copies have five more output stages (21 cycles) and an unreset composite valid pipeline, and
+# the two RTL copies have five more output stages (22 cycles) and an unreset composite valid pipeline, and
 # the placed database has one port buffer's VDD pin without a net.
 BAD_INPUTS = $(CHECK_BUILD)/bad
 

@@ -54,10 +54,10 @@ Plan review
      - Depth is counted per pixel from the last row-buffer word it needs, and
        each delay word is read once for each of its pixels. The plan uses 16
        cycles.
-     - compositing-depth check, seen to fail once on a pipeline lengthened to
-       21 cycles
-     - passes on RTL of trial-8: 16 cycles from the delay banks and 17 from
-       ``u_coarse2`` and ``u_coarse3``; seen to fail at 21 and 22 on the
+     - compositing-depth check, seen to fail on the output lengthened by five
+       registers
+     - passes on the RTL of run bad-inputs-1: 16 cycles from the delay banks
+       and 17 from ``u_coarse2`` and ``u_coarse3``; fails at 21 and 22 on the
        output lengthened by five registers
    * - DR-4
      - Inverse depth 4,000 had no entry above 15 to interpolate toward, and

@@ -43,7 +43,7 @@ The check's lines on the old database::
     floorplan check FAILED: 1 misses
 
 On a copy of the new placed database with one VDD pin taken off its net
-(``make bad-inputs``, then ``make check FLOORPLAN_ODB=...``)::
+(the open-supply script run by hand, then ``make check FLOORPLAN_ODB=...``)::
 
     supply pins: 145518, without a supply net 1
     MISS 1 supply pins without a supply net, first port_buffer_core_rst_n/VDD
