@@ -32,3 +32,4 @@ clean-eco-1,4ec99e2,make final views in a clean clone into an empty build folder
 supply-place,61b11d6,placement against the flow of 3006e68,-19.8,-562.6,not read,not routed,not routed,8462 at synthesis,global_connect after global placement and placement: 10060 supply pins without a net with the flow of 3006e68 and 0 with this one; every instance and signal net placed the same; floorplan check fails on the old database and on one VDD pin taken off its net
 clean-eco-2,61b11d6,whole make signoff of both levels from a clean clone into an empty build folder,12.2 (ECO 5.7),0.0,3.6 (ECO 2.8),0 at global route,0 (sign-off drc pass at both levels),8462 at synthesis,release 1.2 and the release 1.3 ECO rebuilt with byte-identical LEF and timing models and unchanged recorded figures; SIGNOFF PASS at both levels; base own checks floorplan check and shift simulation pass; three ECO own checks failed on exported base paths (mended in e581560 and passed on the same build)
 bad-inputs-1,8a7dd64,placement in a clean clone then make bad-inputs,-19.8,-562.6,not read,not routed,not routed,8462 at synthesis,lengthened-output fixture written again for the output stage of release 1.2; make bad-inputs exits 0 and every own check and the supply item of the floorplan check fail on their bad inputs (compositing depth 22 cycles against 17)
+clean-eco-3,8a7dd64,whole make signoff of both levels in the clone of run clean-eco-2 on its build folder,12.2 (ECO 5.7),0.0,3.6 (ECO 2.8),0 at global route,0 (sign-off drc pass at both levels),8462 at synthesis,content stamps unchanged so only the ECO synthesis and generic netlist ran again; SIGNOFF PASS at both levels; floorplan check own checks (7 of 7) and shift simulation pass at both levels; make signoff exit 0; LEF timing models and recorded figures unchanged

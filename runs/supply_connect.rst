@@ -137,8 +137,36 @@ scan shift simulation          scan shift passed: 16 chains, 1526 shift cycles, 
                                chain 731
 =============================  ===========================================================
 
-A whole ``make signoff`` with commit e581560 has not run, so the item stays
-in signoff/pending.
+Whole sign-off again (run clean-eco-3)
+======================================
+
+``make signoff`` then ran once more in the same clone, pulled forward to
+commit 8a7dd64, on the build folder of run clean-eco-2. make's content stamps
+found every base stage's inputs unchanged, so no stage ran again except the
+ECO's synthesis and generic netlist (37 s each), whose outputs left the later
+ECO stages standing. The run took 63 minutes and exited 0.
+
+=============================  ===========================================================
+Run (clean-eco-3)              Last line
+=============================  ===========================================================
+``signoff run``, release 1.2   SIGNOFF PASS lohr_dof: 28 passed
+floorplan check                floorplan check passed
+own checks                     own checks: 7 passed, 0 failed
+scan shift simulation          scan shift passed: 16 chains, 1504 shift cycles, longest
+                               chain 720
+``signoff run``, release 1.3   SIGNOFF PASS lohr_dof_frame_count: 29 passed
+floorplan check (ECO)          floorplan check passed (419,594 supply pins, none without
+                               a net)
+own checks (ECO)               own checks: 7 passed, 0 failed
+scan shift simulation (ECO)    scan shift passed: 16 chains, 1526 shift cycles, longest
+                               chain 731
+=============================  ===========================================================
+
+The LEF and timing models of both levels are byte for byte the committed
+ones, and ``--record`` left runs/signoff.csv unchanged at both levels. So one
+``make signoff`` now passes at both levels with every own check, on stages
+that run clean-eco-2 built from an empty folder, and the item left
+signoff/pending.
 
 The lock check is not applicable in a clone, since no locked limits lie
 beside it. ``signoff lock`` in the project's own checkout printed

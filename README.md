@@ -14,10 +14,12 @@ of commit 175c051, in which every register holds only the bits that carry
 data (runs/area_recovery.rst), at the frozen outline. The views in views/
 come from it. `make signoff` from a clean clone of commit 61b11d6 (run
 clean-eco-2, runs/supply_connect.rst) built it again into an empty build
-folder and gives SIGNOFF PASS, every own check, the floorplan check and
-the scan shift simulation pass, and the LEF and timing models it wrote
-equal the committed ones byte for byte. Release 1.1 (runs/release_1.1.rst,
-run full-3-eco) and release 1.0 (runs/release_1.0.rst) came before it.
+folder, and the LEF and timing models it wrote equal the committed ones
+byte for byte. On that build, `make signoff` of commit 8a7dd64 (run
+clean-eco-3) gives SIGNOFF PASS at both levels, and every own check, the
+floorplan check and the scan shift simulation pass at both. Release 1.1
+(runs/release_1.1.rst, run full-3-eco) and release 1.0 (runs/release_1.0.rst)
+came before it.
 
 Release 1.3 adds the read-only FRAMES register (doc/interface.rst,
 Registers) as a functional ECO on release 1.2's final database: run
@@ -29,12 +31,9 @@ signoff/lohr_dof_frame_count.toml (SIGNOFF PASS, 30 passed with `--release`),
 and its own checks and shift simulation pass, with the flow of commit 40eee11.
 The `make signoff` of run clean-eco-2 (commit 61b11d6) rebuilt it after
 release 1.2 from the same clean checkout, with SIGNOFF PASS and
-views/frame_count equal to the build. In that run three of the ECO's own
-checks failed because they were given the base's database paths, and the
-shift simulation did not run. With the inputs named (commit e581560) the
-ECO's checks ran again on the same build and passed, but a whole `make
-signoff` with that change has not run (signoff/pending). A route of the changed nets alone, with every other wire
-held where release 1.2 laid it, is in the ECO's route stage
+views/frame_count equal to the build, and run clean-eco-3 passed its own
+checks and shift simulation as well. A route of the changed nets alone,
+with every other wire held where release 1.2 laid it, is in the ECO's route stage
 (`ECO_ROUTE_METHOD = held`) but does not pass sign-off yet, so release 1.3's
 route of every wire stays (runs/eco_frame_count.rst, Route with held
 wires).
@@ -51,7 +50,8 @@ middle), and the compositor at the east end feeds the output pins.
 ## Targets and results
 
 Figures come from run full-5 and the sign-off of release 1.2 on it
-(commit 16ea234). Run clean-eco-2 (commit 61b11d6) gave the same figures.
+(commit 16ea234). Runs clean-eco-2 (commit 61b11d6) and clean-eco-3 (commit
+8a7dd64) gave the same figures.
 The release 1.1 figures are in runs/release_1.1.rst.
 
 | Target | Limit | Measured | Status |
@@ -164,6 +164,9 @@ is read where it lies under `$FLOW_HOME`.
   ps), but the router does not check corner spacing and end-of-line rules
   against held wires, and sign-off found 145 such violations. Both stay in
   signoff/pending (runs/eco_frame_count.rst).
+- CI does not run `make bad-inputs`, so a bad input of the own checks that
+  stops applying after an RTL change is seen only when the target is next run
+  (runs/bad_inputs.rst).
 - Hold at FF closes with 3.6 ps to spare in full-5, on a write-data path
   into `u_delay_bank3`.
 - Placement puts the delay banks' write-data registers outside their
